@@ -1,0 +1,395 @@
+Lamprey-SAT specification
+=========================
+
+Lamprey-SAT is the saliency and attention tracker of an edge vision processor. It sits beside one event
+camera, takes the camera's group events on four sensor lanes, and keeps two views of the 256 x 256 pixel
+array: a time surface with the timestamp and polarity of the last event of every pixel, and a pooled
+activity map of 32 x 32 cells that decays with a programmable half-life. From the pooled map it computes
+center-surround saliency, follows four 32 x 32 attention windows, and streams the decayed time surface of
+each window to the NPU on a 128-bit AXI4-Stream. It is built on ASAP7 at 1.0 GHz as the top ``lamprey``
+with four instances of one hardened partition ``quadrant``.
+
+The ports and registers are specified in the interface document. The coincidence filter and the group
+event format follow the paper Near-chip Dynamic Vision Filtering for Low-Bandwidth Pedestrian Detection,
+sections Event Parser and Coincidence Detection.
+
+Normal operation
+----------------
+
+Each lane word is one group event: one row, one group of eight adjacent columns, and two polarity bits
+for each of the eight pixels. The lane FIFOs carry the words into the core clock domain. The dispatcher
+sends each word to the quadrant that owns its pixels, with local coordinates. A quadrant reads the
+time-surface word that holds the group, applies the coincidence filter, writes the merged word back, and
+adds the number of filtered pixels to the pooled-map cell of the group.
+
+In a loop of frames, the top gathers the four pooled maps into one of two map buffers, computes
+saliency from it while the next frame is gathered into the other, picks up to four winners with
+inhibition of return, moves the four windows toward them, reads the time surface under each window
+through the quadrants' decay lanes, and streams the four windows.
+
+Group event word
+~~~~~~~~~~~~~~~~
+
+========= ======================================================================
+bits      meaning
+========= ======================================================================
+[31:29]   ignored
+[28:21]   row, 0 to 255, row 0 is the top row of the image
+[20:16]   column group, columns ``8*g`` to ``8*g + 7``
+[15:0]    polarity pairs, pixel ``i`` (column ``8*g + i``) in bits [2i+1:2i]
+========= ======================================================================
+
+A polarity pair is ``01`` for an ON event, ``10`` for an OFF event, and ``00`` or ``11`` for no event.
+A word with no event pixel is still a valid event. It updates the pooled-map cell's decay and nothing else.
+
+Row bit 7 and column-group bit 4 select the quadrant ``q = {row[7], group[4]}``. The dispatcher passes
+``{row[6:0], group[3:0], polarity[15:0]}`` as the quadrant's 27-bit local event.
+
+Time base
+~~~~~~~~~
+
+The time base counts ``clk_core`` cycles. A tick lasts ``max(TICK_PERIOD, 255) + 1`` cycles. The
+timestamp is a 7-bit tick count that wraps. A half-life epoch lasts ``HALF_LIFE + 1`` ticks, and the epoch
+is a 16-bit count that wraps. The top broadcasts both counts to the quadrants through registers, so a
+quadrant sees them two cycles late. Both counts are 0 after a core reset.
+
+Pixel state and age
+~~~~~~~~~~~~~~~~~~~
+
+A time-surface pixel is one byte: polarity in bit 7 (1 for ON) and the timestamp of its last event in bits
+[6:0]. Its age is ``(now - timestamp) mod 128``, where ``now`` is the quadrant's current timestamp. A pixel
+with an age of 64 or more is aged out. The scrub keeps an aged-out pixel's age between 64 and 127, so that
+a timestamp never wraps back into the range of live ages.
+
+Coincidence filter
+~~~~~~~~~~~~~~~~~~
+
+A time-surface word holds 16 pixels of one row (columns ``16*w`` to ``16*w + 15``). A group event fills one
+half of a word. Event pixel ``j`` of the word counts when one of its horizontal neighbours ``j - 1`` or
+``j + 1`` inside the same word either
+
+- is an event pixel of the same group event with the same polarity, or
+- holds, before this event, the same polarity with an age of at most ``FILTER_WINDOW`` ticks
+  (and is not aged out).
+
+Pixels 0 and 15 of a word have one neighbour in the word, and count only through it. Reading the
+neighbouring word would take a third bank access per event, so the filter does not look across word
+edges, and therefore not across quadrant seams either. This is a stated limitation.
+
+Every event pixel is written to the time surface (polarity and ``now``), whether it counts or not. Only
+the count of the filtered pixels (0 to 8) goes into the pooled map.
+
+Events are applied in the order the quadrant accepted them. The result equals applying them one at a
+time, each seeing every earlier event's writes, so two events on one word in successive cycles filter as
+if far apart in time. The reference model works this way.
+
+Pooled map
+~~~~~~~~~~
+
+A cell covers 8 x 8 pixels, so a quadrant has 16 x 16 cells and a group event falls in exactly one cell,
+``(row[6:3], group[3:0])``. A cell is 32 bits: a 16-bit count in [15:0] and the 16-bit epoch of its last
+update in [31:16]. Two cells share a regfile word, the even group in [31:0] of the 64-bit word. The word
+address is ``{row[6:3], group[3:1]}``.
+
+The decayed count of a cell is ``count >> min(elapsed, 16)``, where ``elapsed = (epoch_now - epoch) mod
+65536``. An event writes ``min(decayed + filtered, 65535)`` with the current epoch. An export read writes
+the decayed count back with the current epoch, so that a cell that nobody touches never holds an epoch
+older than one frame. The top exports every cell once a frame, and a frame takes far less than the 65,536
+epochs of a wrap (see Budgets).
+
+Decay lanes and patch pixels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A patch pixel is 8 bits: polarity in bit 7 and a magnitude in [6:0]. For a pixel of age ``a``:
+
+- if ``a >= 64``, the patch pixel is 0;
+- else the magnitude is ``127 >> min(a >> DECAY_SHIFT, 7)``, and the patch pixel is 0 when the
+  magnitude is 0, else ``{polarity, magnitude}``.
+
+The magnitude halves every ``2**DECAY_SHIFT`` ticks. ``now`` is taken when the decay lane converts the
+word. A quadrant has ``DECAY_LANES`` lanes, each converting one pixel a cycle, so a 16-pixel word takes
+``16 / DECAY_LANES`` cycles.
+
+Scales and saliency
+~~~~~~~~~~~~~~~~~~~
+
+The gathered map ``f`` has 32 x 32 cells of 16 bits, cell ``(y, x)`` of the image at map buffer word
+``8*y + x/4``, bits ``[16*(x%4)+15 : 16*(x%4)]``. Quadrant ``q`` fills cells ``y = 16*q[1] + row[6:3]``,
+``x = 16*q[0] + group[3:0]``. The two coarser scales are block means with truncation:
+
+- medium ``m(Y, X) = (sum of f over the 2 x 2 cells of block (Y, X)) >> 2``, 16 x 16 values;
+- coarse ``k(Y, X) = (sum of f over the 4 x 4 cells of block (Y, X)) >> 4``, 8 x 8 values.
+
+The saliency of cell ``(y, x)`` is ``min(65535, max(0, f(y, x) - k(y/4, x/4)) + max(0, m(y/2, x/2) -
+k(y/4, x/4)))``, stored in the saliency map at the same word and lane as ``f``. The unit works one band
+of four cell rows at a time: one pass over the band's 32 words forms ``m`` and ``k``, and a second pass
+forms saliency.
+
+Winner-take-all with inhibition of return
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the saliency map of a frame is complete, up to four winners are picked in turn, each by one scan of
+the map. A cell is a candidate when its saliency is at least ``SAL_THRESHOLD`` and it is not inhibited.
+The winner of a scan is the candidate with the highest saliency, and among equals the lowest index
+``32*y + x``. A winner inhibits every cell within two cells of it, ``|y - wy| <= 2`` and
+``|x - wx| <= 2``, for the later scans of the frame. A scan without a candidate ends the frame's picks.
+
+Tracker
+~~~~~~~
+
+Window ``k`` has a position ``(py, px)`` in cell units with four fraction bits. Its origin in pixels is
+``(8*floor(py), 16*floor(px/2))``, so its columns start on a time-surface word and it covers exactly 64
+words. Winner ``k`` of a frame, found at cell ``(wy, wx)``, gives the target
+``ty = clamp(wy - 2, 0, 28)`` and ``tx = clamp(wx - 2, 0, 28)``, and the position moves by
+``p = p + (((t << 4) - p) * GAIN) >>> 4`` in each axis (``GAIN`` from 0 to 16, larger values act as 16,
+arithmetic shift). A window without a winner in the frame keeps its position. After a core reset the
+windows are at cell positions (0, 0), (0, 28), (28, 0) and (28, 28).
+
+Window assembly and stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Windows are assembled and streamed in the order 0 to 3. Window ``k`` owns words ``64k`` to ``64k + 63`` of
+the window buffer, row ``r`` and word ``c`` of the window at ``64k + 2r + c``. Assembly requests the part
+of the window in each quadrant it covers, in quadrant order, one quadrant at a time, and writes the
+returned words. It starts writing window ``k`` only after the last beat of window ``k``'s previous packet
+has been accepted, so that every packet comes from one readout.
+
+A packet is 64 beats of one window in buffer order. ``m_axis_tlast`` is set on beat 63, and
+``m_axis_tuser`` on beat 0 of window 0. Register ``WIN_POS_k`` takes the window's origin when its beat 0
+is accepted.
+
+Frames
+~~~~~~
+
+Frames run back to back. The gather of frame ``n`` fills buffer ``n mod 2`` and starts when the saliency
+unit has finished with that buffer. Saliency, the picks, the tracker update and assembly of frame ``n``
+follow in turn. ``FRAME_COUNT`` counts frames whose four packets have been sent.
+
+Quadrant
+--------
+
+Event pipeline
+~~~~~~~~~~~~~~
+
+The quadrant holds an input queue of four events. The top keeps a credit count for it, starts at zero,
+and sends an event only with a credit. The quadrant returns one credit a cycle on ``evt_credit`` for each
+queue entry it frees, and four in its first cycles after the SRAM clear.
+
+The queue issues one event a cycle to the time-surface bank of its row, ``row[1:0]``. An event to the same
+bank as the event issued in the previous cycle waits one cycle. An issued event reads its word, the filter
+and merge take two cycles, the merged word is posted to the bank's write buffer, and the pooled-map update
+follows. Both updates complete within five cycles of issue.
+
+Time-surface banks
+~~~~~~~~~~~~~~~~~~
+
+Each bank is a 256 x 128 single-port SRAM: 32 rows of the bank times 8 words a row, at address
+``{row[6:2], group[3:1]}``, and the group fills half ``group[0]`` of the word. A bank port takes one access
+a cycle. Its arbiter serves, in this order: a waiting readout read, the oldest posted write when the
+two-entry write buffer is full, a new event read, a posted write, then the scrub. A read of a word that has
+a posted write waiting takes the newest posted data (forwarding). The merge also takes the newest data of
+an event still in the pipeline on the same word, so that back-to-back events on one word see each other.
+
+Scrub
+~~~~~
+
+Each bank has its own scrub, which visits the bank's 256 words in turn. It reads the word and, if any pixel is aged out,
+writes it back with each aged-out pixel's timestamp set to ``now - 64``. A rewrite is cancelled, and the
+word read again, whenever an event to that word is issued after the scrub's read and before its rewrite,
+so an event is never overwritten with an older copy. The scrub uses free slots. After waiting 32 cycles
+for one, it takes the next slot ahead of events. Every word is scrubbed at least once every 10,240 cycles
+(see Budgets).
+
+Pooled-map pipeline and export
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 128 x 64 regfile is read and written every cycle. An update reads the word, decays and increments the
+cell, and writes it back within five cycles, taking the newest value of an update still in flight on the
+same word.
+
+``map_req`` starts an export of all 128 words in address order. An export read takes a regfile read slot
+that no event uses. After waiting 256 cycles, the export takes one read slot in eight until it ends, and
+the event queue waits in that cycle. Each export word is sent on ``map_data`` as two decayed counts, and
+written back as described under Pooled map.
+
+Window readout
+~~~~~~~~~~~~~~
+
+``win_req`` starts a readout of ``win_rows`` rows from ``win_row`` and ``win_words`` words a row from
+``win_word``, in row-major order. Each word is read from its bank ahead of events, converted by the decay
+lanes and sent on ``win_data``. A readout of 64 words takes each bank at most 16 slots and ends within
+``64 * 16 / DECAY_LANES + 16`` cycles when no readout is waiting.
+
+SRAM clear
+~~~~~~~~~~
+
+After a reset and at the end of BIST, every word of every SRAM of the level is written to its empty state
+in 256 cycles: time-surface pixels with polarity 0 and timestamp ``now - 64`` (aged out), pooled cells
+zero, map and window buffers zero. No credit is returned, no export or readout answered, and no frame
+started before the clear ends.
+
+Memory BIST
+~~~~~~~~~~~
+
+Each level has one March C- controller at core speed over every SRAM of that level, all in parallel,
+with solid data backgrounds: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0). The
+SRAM wrappers switch the SRAM ports to the controller while ``mbist_mode`` is 1. ``mbist_mode`` is static
+and may change only while ``rst_core_n`` is asserted. A rising edge of ``mbist_start`` (synchronized at the
+top) starts the controllers. ``mbist_done`` rises when all have finished and ``mbist_fail`` when any read
+missed, and both hold until the next reset. The clear follows the test. With ``mbist_mode`` at 1 the
+dispatcher sends no events, so lane words fill the FIFOs and are then dropped and counted.
+
+Top
+---
+
+Lane FIFOs and dispatcher
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has an asynchronous FIFO of ``LANE_FIFO_DEPTH`` (16) words from ``clk_sensor`` to ``clk_core``
+with Gray pointers. A word that finds its FIFO full is dropped and counted in ``DROP_COUNT_L``. The
+dispatcher has one round-robin arbiter for each quadrant over the four lane heads, and sends at most one
+event a cycle to each quadrant when it holds a credit for it. A lane head waits while its quadrant has no
+credit or the arbiter serves another lane.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port is a four-phase request and acknowledge handshake on ``clk_reg``. The request crosses to
+``clk_core`` through a two-stage synchronizer, the register file in the core domain performs the access,
+and the acknowledge crosses back. A register write takes effect in the core at most 8 ``clk_core`` cycles
+before ``reg_ack`` rises.
+
+Clocking
+--------
+
+================ =============================================== ==========================================
+clock            source                                          registers
+================ =============================================== ==========================================
+``clk_core``     port, 1.0 ns                                    clock generator's counter and enables
+``core`` gated   ``u_gate_top``, equals ``clk_core`` in func     every other core register of the top
+``quadrant q``   ``u_gate_quadrantq``, equals ``clk_core`` in    every register of quadrant ``q``
+                 func, ``phaseq_clk`` in test
+``clk_sensor``   port, 4.0 ns, ``phase0_clk`` in test by mux     lane capture, FIFO write side
+``clk_reg``      port, 10.0 ns, ``phase0_clk`` in test by mux    register port
+================ =============================================== ==========================================
+
+The clock generator holds a two-bit phase counter and the five gate enables on ungated ``clk_core``. They
+are not scan flops and are reset to phase 0 by the core reset. In functional and BIST mode every gate is
+open. With ``test_mode`` high, gate ``q`` is open only in the cycle where the counter equals ``q``, and the
+top's gate with gate 0, so ``phaseq_clk`` is a 0.5 ns pulse every 4 ns, ``q`` ns after phase 0. The gates'
+test-enable pins are tied low, so shift can neither stop nor speed up the phases. ``scan_clk`` forwards
+``phase0_clk`` to the tester.
+
+Clock tree
+~~~~~~~~~~
+
+The quadrant's tree starts at its ``clk`` pin. The top's tree balances its own registers to the clock
+latency that the quadrant's timing view states at its ``clk`` pin, so that the boundary registers on both
+sides see nearly the same edge. SRAM clock pins hang on the register tree.
+
+Resets
+------
+
+Each top clock has its own reset, asserted asynchronously and released through a reset synchronizer of two
+asynchronously cleared flops outside the scan chains. In test mode the synchronizer output follows the raw
+reset input. Logic uses synchronous reset. The quadrant's ``rst_n`` is driven by a register of the top from
+the core reset.
+
+============== ================================================================================
+reset alone    effect
+============== ================================================================================
+sensor         lane capture and FIFO write sides reset. Every FIFO is flushed, its words are lost
+               and not counted. Drop counters cleared. Lane words are ignored until three
+               ``clk_sensor`` cycles after release. The core keeps running.
+core           every core register, the quadrants, the time base and the register file go to
+               reset values. FIFOs flushed. The writers drop and count words until the core is out
+               of reset and its SRAM clear has ended. ``m_axis_tvalid`` is low. A register request
+               waits and is served after the clear.
+register       the handshake logic resets and ``reg_ack`` falls. A request in flight is dropped,
+               although a write that already reached the core stays done. The first request after
+               release is served normally.
+============== ================================================================================
+
+Test
+----
+
+Every flop is a scan flop except the reset synchronizer stages, the clock generator's counter and gate
+enables, and the top's chain retiming registers. Each quadrant has eight chains and the top four, each
+level's lengths within 10%. Top chain ``4 + 8q + c`` runs through chain ``c`` of quadrant ``q`` between a
+head and a tail retiming register on ``phase0_clk``. The head into quadrant 0, on the same phase, has a
+lockup latch. In capture mode the same staggered clocks run with ``scan_en`` low.
+
+=========== ============= =========== ============== =========================================
+mode        ``test_mode`` ``scan_en`` ``mbist_mode`` clocks
+=========== ============= =========== ============== =========================================
+func        0             0           0              ``clk_core``, ``clk_sensor``, ``clk_reg``
+bist        0             0           1              ``clk_core``
+capture     1             0           0              ``phase0_clk`` to ``phase3_clk``
+shift       1             1           0              the same
+=========== ============= =========== ============== =========================================
+
+Budgets
+-------
+
+Throughput
+~~~~~~~~~~
+
+The lanes deliver at most one word a core cycle in total. With rows rotating over the banks, a quadrant
+takes one event a cycle, so a burst spread over the quadrants leaves each of them at a quarter of its
+capacity. The full-rate burst used for throughput and power puts a word on every lane in every
+``clk_sensor`` cycle, word ``n`` of lane ``L`` for quadrant ``(L + n) mod 4`` with its row in bank
+``n mod 4``, while all four windows read out.
+
+Lane FIFO depth
+~~~~~~~~~~~~~~~
+
+A lane fills at one word every four core cycles. The longest stall of a quadrant's events is a window
+readout of 64 words at 8 lanes, 128 cycles of readout slots spread over four banks, plus an export at one
+slot in eight. In the burst a quadrant needs 0.25 event slots a cycle and loses at most half its slots to a
+readout, so a lane head waits at most about 64 cycles, 16 lane cycles. 16 words cover that, and a burst
+that puts several lanes on one quadrant is covered while it lasts less than about 64 lane words.
+
+Scrub period
+~~~~~~~~~~~~
+
+A tick is at least 256 cycles. The scrub takes at most 40 cycles a word of each bank (one bounded wait of
+32 cycles and a read and a write), so it covers a bank's 256 words in 10,240 cycles, or 40 ticks at the
+shortest tick. Between two visits an aged-out pixel therefore ages from 64 to at most 104, and a live
+pixel of age 63 to at most 103, both below the 128 of a wrap.
+
+Epoch wrap
+~~~~~~~~~~
+
+An epoch is at least one tick, 256 cycles, so the 16-bit epoch wraps after 16.7 million cycles. A frame
+exports every cell, and takes at most about 4 x (256 + 8 x 128) cycles of exports plus its readouts, well
+under 20,000 cycles.
+
+Floorplan
+~~~~~~~~~
+
+A quadrant holds about 24,000 cells of 0.16 um2 (3,840 um2) and 5,899 um2 of macros (four banks of 16.72 x
+84 um and a regfile of 8.36 x 33.6 um). At 56% utilization of the area outside the macros its core is
+about 12,700 um2, close to 113 x 113 um. The four banks stand upright along the north edge in two facing
+pairs, and each pair's merge and forwarding logic fills the channel between them. The regfile, the event
+input, the map export and the decay lanes lie in the south band next to the pins, which are on the south
+edge.
+
+The top's SRAMs keep the orientation of their layout (R0, R180, MX or MY), because fins and gates run one
+way over the whole die. The upright window buffer is 84 um high, so the strip is 96 um high, 84 um of
+macro and 6 um of halo on each side. The die is then about 236 um wide (two quadrants of 113 um and a 10 um
+channel) and 322 um high (two rows of 113 um and the strip). The sizes are derived again in the floorplan
+scripts from the synthesized area and the macro views.
+
+IR drop
+~~~~~~~
+
+The limit of 3% at 1.25 times the burst's power is 2.4% at the burst's power, because static drop is linear
+in current. The quadrant takes 0.4%, from its M6 pins to its cells, and the top 2.0%, from the bumps to the
+quadrant pins and its own cells. The same shares hold at shift power.
+
+Scan chains
+~~~~~~~~~~~
+
+A quadrant of about 24,000 cells has about 5,000 flops, so its eight chains are about 625 flops long. The
+top's own flops form four chains of equal length. A top chain through a quadrant is that quadrant chain
+plus two retiming registers.
