@@ -1,0 +1,52 @@
+source flow/lib.tcl
+load_stage place
+
+set block [ord::get_db_block]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+}
+
+# equal shares of the flops by place; each chain of a column runs up its west
+# half and back down its east half, each chain of a row from west to east
+set count [llength $flops]
+set chains {}
+if {$scan_path eq "columns"} {
+  set flops [lsort -integer -index 1 $flops]
+} else {
+  set flops [lsort -integer -index 2 $flops]
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {$chain * $count / $scan_chains}]
+  set last [expr {($chain + 1) * $count / $scan_chains - 1}]
+  set share [lrange $flops $first $last]
+  if {$scan_path eq "columns"} {
+    set half [expr {[llength $share] / 2}]
+    set up [lsort -integer -index 2 [lrange $share 0 [expr {$half - 1}]]]
+    set down [lsort -integer -decreasing -index 2 [lrange $share $half end]]
+    lappend chains [concat $up $down]
+  } else {
+    lappend chains [lsort -integer -index 1 $share]
+  }
+}
+
+set report [open $build/reports/chains.txt w]
+set chain 0
+foreach members $chains {
+  set net [port_net scan_in\[$chain\]]
+  foreach member $members {
+    set inst [lindex $member 0]
+    [$inst findITerm SI] connect $net
+    set net [output_net [$inst findITerm QN]]
+  }
+  drive_port scan_out\[$chain\] $net
+  puts $report "chain $chain: [llength $members] flops, [[lindex $members 0 0] getName] to [[lindex $members end 0] getName]"
+  incr chain
+}
+close $report
+
+puts "scan stitch: $count flops in $scan_chains chains"
+save_stage stitch
