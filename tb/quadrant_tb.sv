@@ -16,6 +16,8 @@ module quadrant_tb;
   localparam int OFFER_DEPTH = 8;
   localparam int MAX_ERRORS = 20;
   localparam int UNKNOWN_EDGE = -1000;
+  localparam int LOAD_CYCLES = 21000;
+  localparam int LOAD_READOUT_GAP = 400;
 
   typedef struct {
     int row;
@@ -141,6 +143,7 @@ module quadrant_tb;
   longint watchdog_cycles = 50000;
   bit [31:0] sequence_random = 32'h2545_f491;
   bit [31:0] driver_random = 32'h9e37_79b9;
+  bit [31:0] field_random = 32'h7f4a_7c15;
 
   // requests of the sequence; every variable has one writer
   group_event_t offered[$];
@@ -497,6 +500,16 @@ module quadrant_tb;
     win_req <= 1'b0;
     mbist_start <= 1'b0;
     evt_valid <= 1'b0;
+
+    // The quadrant takes the window fields only with win_req, so they change in every cycle without one, in
+    // reset and during the clear as well.
+    field_random ^= field_random << 13;
+    field_random ^= field_random >> 17;
+    field_random ^= field_random << 5;
+    win_row <= field_random[6:0];
+    win_rows <= field_random[12:7];
+    win_word <= field_random[15:13];
+    win_words <= field_random[17:16];
 
     if (hold_reset) begin
       if (rst_n) begin
@@ -1201,7 +1214,7 @@ module quadrant_tb;
       check_all("after an export request in the first cycle after release");
 
       reset_in_traffic(3);
-      note("readout requested in the first cycle after release");
+      note("readout requested in the first cycle after release, its fields changing during the clear");
       start_readout(0, 32, 4, 2);
       hold_reset = 1'b0;
       wait_clear();
@@ -1254,7 +1267,7 @@ module quadrant_tb;
       check_all("traffic after BIST, with a BIST start in functional mode");
     endtask
 
-    // scrub: the shortest tick, pixels idle past the wrap, and one word a bank hammered by events
+    // scrub: the shortest tick, pixels idle past the wrap, one word a bank hammered by events, each bank loaded
     function bit rows_live(int first);
       bit live;
       live = 1'b0;
@@ -1287,7 +1300,7 @@ module quadrant_tb;
       bit [3:0] written;
       longint busy_cycle;
       int busy_events;
-      start_run(110000);
+      start_run(200000);
       set_config(63, 7);
 
       // every pixel written at tick 0 and most left idle
@@ -1392,6 +1405,51 @@ module quadrant_tb;
       if (intended_mismatches != 0) begin
         fail("the model missed some intended counts");
       end
+
+      for (int bank = 0; bank < 4; bank++) begin
+        load_bank(bank);
+      end
+    endtask
+
+    // Each bank in turn takes an event in every second slot and the other banks the slots between, with a
+    // readout now and then, so that the bank's scrub gets no free slot and moves on only through the slot that
+    // it takes after its bounded wait. Should that slot be lost, the bank's idle words go unscrubbed for more
+    // than 64 ticks and their timestamps wrap back into live ages. The events go to four rows a bank, which
+    // stay live, and with a filter window of 63 and a decay shift of 7 they need no guard.
+    task load_bank(int bank);
+      int slot;
+      longint start;
+      int events_before;
+      int ticks_before;
+      slot = 0;
+      start = cycle;
+      events_before = events_sent;
+      ticks_before = ticks_total;
+      tick_period = SHORTEST_TICK;
+      repeat (LOAD_CYCLES) begin
+        if (offered.size() - offered_taken < 2) begin
+          int row_bank;
+          int row;
+          int group;
+          row_bank = slot % 2 == 0 ? bank : (bank + 1 + random_below(3)) % 4;
+          row = 4 * random_below(4) + row_bank;
+          group = random_below(16);
+          offer(row, group, random_pairs(2 + random_below(7)), -1, 1'b1);
+          slot++;
+        end
+        if (readout_served == readouts.size() && !readout_active && random_below(LOAD_READOUT_GAP) == 0) begin
+          int row;
+          int word;
+          row = random_below(97);
+          word = random_below(7);
+          start_readout(row, 32, word, 2);
+        end
+        @(negedge clk);
+      end
+      tick_period = 0;
+      note($sformatf("bank %0d loaded for %0d ticks: %0d events accepted per 1000 cycles", bank, ticks_total
+                     - ticks_before, (events_sent - events_before) * 1000 / (cycle - start)));
+      check_all($sformatf("bank %0d under load", bank));
     endtask
 
   endclass
