@@ -71,7 +71,7 @@ port                  dir    width   meaning
 ``win_row``           in     7       first local row of the readout
 ``win_rows``          in     6       number of rows, 1 to 32
 ``win_word``          in     3       first local word (16 columns) of the readout
-``win_words``         in     2       number of words a row, 1 or 2
+``win_words``         in     2       number of words a row, 2 for two, any other value for one
 ``win_valid``         out    1       a patch word is sent
 ``win_data``          out    128     sixteen patch pixels, column ``16*word + j`` in [8j+7:8j]
 ``mbist_mode``        in     1       SRAMs belong to the BIST controller
@@ -108,7 +108,8 @@ Register port
 A request is a rising ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` held stable until
 ``reg_ack`` rises. ``reg_ack`` then stays high, with ``reg_rdata`` valid for a read, until ``reg_req``
 falls, and falls within 4 ``clk_reg`` cycles after it. The next request may rise once ``reg_ack`` is low.
-An unmapped address reads 0 and ignores writes.
+An unmapped address reads 0 and ignores writes. The port reacts to the level of ``reg_req``, so a request
+still high when a register reset ends is served again.
 
 ======== ================= ====== ========= ==============================================================
 address  name              access reset     meaning
@@ -149,7 +150,8 @@ event and readout on one bank                readout first; the event waits; a r
 event and scrub on one word                  the event always survives; the scrub rewrite is cancelled and
                                              retried
 event and export on the regfile              events first for 256 cycles, then the export takes one slot in
-                                             eight; an export word holds every event issued before its read
+                                             eight; an export word holds every event whose pooled-map update
+                                             read the regfile before the export's read
 register write while traffic runs            events issued after the write reaches the core use the new value,
                                              those in flight may use either
 BIST started during traffic                  ``mbist_start`` does nothing while ``mbist_mode`` is 0;

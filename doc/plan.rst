@@ -121,9 +121,9 @@ The gathered map ``f`` has 32 x 32 cells of 16 bits, cell ``(y, x)`` of the imag
 - coarse ``k(Y, X) = (sum of f over the 4 x 4 cells of block (Y, X)) >> 4``, 8 x 8 values.
 
 The saliency of cell ``(y, x)`` is ``min(65535, max(0, f(y, x) - k(y/4, x/4)) + max(0, m(y/2, x/2) -
-k(y/4, x/4)))``, stored in the saliency map at the same word and lane as ``f``. The unit works one band
-of four cell rows at a time: one pass over the band's 32 words forms ``m`` and ``k``, and a second pass
-forms saliency.
+k(y/4, x/4)))``, stored in the saliency map at the same word and lane as ``f``. The unit works one block
+of 4 x 4 cells at a time, the four words of one coarse value. A first read of the four words forms ``m``
+and ``k``, and a second read forms saliency, so only one coarse block is held at a time.
 
 Winner-take-all with inhibition of return
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -163,7 +163,8 @@ Frames
 
 Frames run back to back. The gather of frame ``n`` fills buffer ``n mod 2`` and starts when the saliency
 unit has finished with that buffer. Saliency, the picks, the tracker update and assembly of frame ``n``
-follow in turn. ``FRAME_COUNT`` counts frames whose four packets have been sent.
+follow in turn. ``FRAME_COUNT`` counts frames whose four packets have been sent, one cycle after the
+last beat is accepted.
 
 Quadrant
 --------
@@ -177,8 +178,9 @@ queue entry it frees, and four in its first cycles after the SRAM clear.
 
 The queue issues one event a cycle to the time-surface bank of its row, ``row[1:0]``. An event to the same
 bank as the event issued in the previous cycle waits one cycle. An issued event reads its word, the filter
-and merge take two cycles, the merged word is posted to the bank's write buffer, and the pooled-map update
-follows. Both updates complete within five cycles of issue.
+and merge take two cycles, and the merged word is posted to the bank's write buffer three cycles after
+issue, visible to every later read from the fourth. The pooled-map update starts three cycles after issue.
+Each update completes within five cycles of its own read.
 
 Time-surface banks
 ~~~~~~~~~~~~~~~~~~
@@ -256,8 +258,7 @@ Register port
 
 The register port is a four-phase request and acknowledge handshake on ``clk_reg``. The request crosses to
 ``clk_core`` through a two-stage synchronizer, the register file in the core domain performs the access,
-and the acknowledge crosses back. A register write takes effect in the core at most 8 ``clk_core`` cycles
-before ``reg_ack`` rises.
+and the acknowledge crosses back. A register write has taken effect in the core when ``reg_ack`` rises.
 
 Clocking
 --------
@@ -302,8 +303,9 @@ sensor         lane capture and FIFO write sides reset. Every FIFO is flushed, i
                and not counted. Drop counters cleared. Lane words are ignored until three
                ``clk_sensor`` cycles after release. The core keeps running.
 core           every core register, the quadrants, the time base and the register file go to
-               reset values. FIFOs flushed. The writers drop and count words until the core is out
-               of reset and its SRAM clear has ended. ``m_axis_tvalid`` is low. A register request
+               reset values. FIFOs flushed. The writers drop and count words while the core is in
+               reset. During the SRAM clear that follows, words wait in the FIFO and are dropped
+               and counted only when it is full. ``m_axis_tvalid`` is low. A register request
                waits and is served after the clear.
 register       the handshake logic resets and ``reg_ack`` falls. A request in flight is dropped,
                although a write that already reached the core stays done. The first request after
@@ -313,11 +315,15 @@ register       the handshake logic resets and ``reg_ack`` falls. A request in fl
 Test
 ----
 
+``test_mode`` and ``scan_en`` go from the pins to the quadrants without a register, because a scan flop
+in their path would load chain data while shifting. They are the only quadrant inputs not driven from a
+top register.
+
 Every flop is a scan flop except the reset synchronizer stages, the clock generator's counter and gate
 enables, and the top's chain retiming registers. Each quadrant has eight chains and the top four, each
 level's lengths within 10%. Top chain ``4 + 8q + c`` runs through chain ``c`` of quadrant ``q`` between a
 head and a tail retiming register on ``phase0_clk``. The head into quadrant 0, on the same phase, has a
-lockup latch. In capture mode the same staggered clocks run with ``scan_en`` low.
+lockup latch, so a chain through quadrant 0 takes one shift cycle more than one through the others. In capture mode the same staggered clocks run with ``scan_en`` low.
 
 =========== ============= =========== ============== =========================================
 mode        ``test_mode`` ``scan_en`` ``mbist_mode`` clocks
