@@ -1,0 +1,65 @@
+include = "signoff/quadrant.limits.toml"
+design = "designs/quadrant.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/quadrant/synth/netlist.v"
+def = "$build/quadrant/final.def"
+gds = "$build/quadrant/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/quadrant/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/quadrant/bist.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/quadrant/capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/quadrant/shift.sdc"]
+
+# boundary paths have 1 ns in every mode, of which the top takes 300 ps
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["capture", "shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the quadrant's clock arrives gated from the top and its reset is synchronous, so nothing inside depends on test mode; the pin keeps the interface's port list"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+[power]
+macro_mw = { fakeram_256x128 = 2.0, fakeregfile_128x64 = 0.9 }
