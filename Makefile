@@ -26,15 +26,16 @@ quadrant_VIEWS :=
 
 # top, with the partition as a black box timed by its views
 lamprey_RTL ?= $(call rtl_files,$(wildcard rtl/common/*.sv rtl/top/*.sv)) rtl/quadrant/quadrant.sv
-lamprey_SDC ?= constraints/lamprey/flow.sdc
+lamprey_SDC ?= constraints/lamprey/layout.sdc
 lamprey_MACROS := fakeram_256x64 fakeram_256x128
 lamprey_BLACKBOXES := quadrant
 lamprey_VIEWS := $(BUILD)/quadrant/views/quadrant.lef $(BUILD)/quadrant/views/quadrant_slow.lib
 
 include tools/flow.mk
+include mk/ci.mk
 
 .PHONY: synth-quadrant floorplan-quadrant place-quadrant views-quadrant quadrant-placed
-.PHONY: check-flow-quadrant check-floorplan-quadrant check-quadrant eqcheck-quadrant ci-flow
+.PHONY: check-flow-quadrant check-floorplan-quadrant check-quadrant equivalence-quadrant ci-flow
 .PHONY: synth-lamprey floorplan-lamprey place-lamprey check-lamprey lamprey-placed
 
 synth-quadrant: $(BUILD)/quadrant/synth/netlist.v
@@ -45,7 +46,7 @@ check-flow-quadrant: $(BUILD)/quadrant/reports/check.txt
 check-floorplan-quadrant: $(BUILD)/quadrant/reports/floorplan_check.txt
 check-quadrant: check-flow-quadrant check-floorplan-quadrant
 quadrant-placed: check-quadrant views-quadrant
-eqcheck-quadrant: $(BUILD)/quadrant/eqcheck/pass.txt
+equivalence-quadrant: $(BUILD)/quadrant/eqcheck/pass.txt
 ci-flow: check-quadrant
 
 # the top is synthesized against the partition's views once they exist, so

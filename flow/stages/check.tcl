@@ -15,10 +15,29 @@ if {$warnings > 0} {
   lappend faults "constraints: $warnings warnings while reading $::env(FLOW_SDC)"
 }
 
-# unconstrained endpoints
+# unconstrained endpoints, where an output port that a clock is defined on is a forwarded clock
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 tee -variable setup {check_setup -verbose -unconstrained_endpoints}
-if {[regexp {There (?:is|are) ([0-9]+) unconstrained endpoint} $setup -> count]} {
-  lappend faults "constraints: $count unconstrained endpoints"
+set unconstrained {}
+set listing 0
+foreach line [split $setup "\n"] {
+  if {[regexp {There (?:is|are) [0-9]+ unconstrained endpoint} $line]} {
+    set listing 1
+  } elseif {$listing && [regexp {^\s+(\S+)$} $line -> endpoint]} {
+    if {$endpoint ni $clock_ports} {
+      lappend unconstrained $endpoint
+    }
+  } else {
+    set listing 0
+  }
+}
+if {[llength $unconstrained] > 0} {
+  lappend faults "constraints: [llength $unconstrained] unconstrained endpoints ([lrange $unconstrained 0 4])"
 }
 
 # legal placement

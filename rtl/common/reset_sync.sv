@@ -7,6 +7,7 @@ module reset_sync (
 
   logic stage1_n;
   logic stage2_n;
+  logic test_mode_n;
 
   // stage 1 is cleared in reset and loads 1, so its inverted output falls one edge after release
   DFFASRHQNx1_ASAP7_75t_R u_stage1 (
@@ -26,6 +27,16 @@ module reset_sync (
     .QN     (stage2_n)
   );
 
-  assign rst_sync_n = test_mode ? rst_async_n : stage2_n;
+  // the bypass is one and-or cell, so that synthesis cannot fold the raw reset into the
+  // synchronized path in functional mode
+  assign test_mode_n = ~test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (stage2_n),
+    .A2 (test_mode_n),
+    .B1 (rst_async_n),
+    .B2 (test_mode),
+    .Y  (rst_sync_n)
+  );
 
 endmodule

@@ -1,0 +1,75 @@
+ci_dir = $(BUILD)/ci
+
+# mutants are drawn once the benches pass, so they can be switched off while a bench is being written
+CI_MUTANTS ?= 1
+CI_SIGNOFF_CORES ?= 5
+CI_JOBS ?= 4
+
+comma := ,
+ci_function := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+
+ci_steps := lock quadrant-function lamprey-function quadrant-flow quadrant-equivalence \
+  quadrant-early quadrant-floorplan lamprey-synthesis lamprey-early
+
+# $(call ci_step,NAME,STEPS THAT MUST HAVE PASSED,COMMAND)
+define ci_step
+@start=$$(date +%s); missing=; \
+for step in $(2); do grep -qx pass $(ci_dir)/$$step.result || missing="$$missing $$step"; done; \
+if [ -n "$$missing" ]; then \
+  echo "not run, since these failed:$$missing" > $(ci_dir)/$(1).log; false; \
+else \
+  ( $(3) ) > $(ci_dir)/$(1).log 2>&1; \
+fi; \
+status=$$?; seconds=$$(($$(date +%s) - start)); \
+if [ $$status -eq 0 ]; then \
+  echo pass > $@; echo "PASS $(1) ($$seconds s)"; \
+else \
+  echo fail > $@; echo "FAIL $(1) ($$seconds s)"; tail -n 15 $(ci_dir)/$(1).log | sed 's/^/  /'; \
+fi
+endef
+
+.PHONY: ci ci-steps
+ci:
+	@rm -rf $(ci_dir)
+	@mkdir -p $(ci_dir)
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) ci-steps
+	@passed=0; failed=0; \
+	for step in $(ci_steps); do \
+	  if grep -qx pass $(ci_dir)/$$step.result; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee $(ci_dir)/summary; \
+	[ $$failed -eq 0 ]
+
+ci-steps: $(foreach step,$(ci_steps),$(ci_dir)/$(step).result)
+
+$(ci_dir)/lock.result:
+	$(call ci_step,lock,,signoff lock)
+
+$(ci_dir)/quadrant-function.result:
+	$(call ci_step,quadrant-function,,signoff run signoff/quadrant.toml -D build=$(BUILD) --only $(ci_function) \
+	  -j $(CI_SIGNOFF_CORES) --out $(ci_dir)/signoff/quadrant)
+
+$(ci_dir)/lamprey-function.result:
+	$(call ci_step,lamprey-function,,signoff run signoff/lamprey.toml -D build=$(BUILD) --only $(ci_function) \
+	  -j $(CI_SIGNOFF_CORES) --out $(ci_dir)/signoff/lamprey)
+
+$(ci_dir)/quadrant-flow.result:
+	$(call ci_step,quadrant-flow,,$(MAKE) --no-print-directory $(BUILD)/quadrant/reports/check.txt)
+
+$(ci_dir)/quadrant-equivalence.result: $(ci_dir)/quadrant-flow.result
+	$(call ci_step,quadrant-equivalence,quadrant-flow,$(MAKE) --no-print-directory equivalence-quadrant)
+
+$(ci_dir)/quadrant-early.result: $(ci_dir)/quadrant-flow.result
+	$(call ci_step,quadrant-early,quadrant-flow,signoff run signoff/quadrant.toml -D build=$(BUILD) \
+	  --early $(BUILD)/quadrant/placed.def -j $(CI_SIGNOFF_CORES) --out $(ci_dir)/signoff/quadrant.early)
+
+$(ci_dir)/quadrant-floorplan.result: $(ci_dir)/quadrant-flow.result
+	$(call ci_step,quadrant-floorplan,quadrant-flow,$(MAKE) --no-print-directory $(BUILD)/quadrant/reports/floorplan_check.txt)
+
+# the top is synthesized against the placed quadrant's views, so its early run also judges the paths through it
+$(ci_dir)/lamprey-synthesis.result: $(ci_dir)/quadrant-flow.result
+	$(call ci_step,lamprey-synthesis,quadrant-flow,$(MAKE) --no-print-directory synth-lamprey)
+
+$(ci_dir)/lamprey-early.result: $(ci_dir)/lamprey-synthesis.result
+	$(call ci_step,lamprey-early,lamprey-synthesis,signoff run signoff/lamprey.toml -D build=$(BUILD) \
+	  --early $(BUILD)/lamprey/synth/netlist.v -j $(CI_SIGNOFF_CORES) --out $(ci_dir)/signoff/lamprey.early)
