@@ -17,6 +17,11 @@ DONT_USE := DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 
 rtl_files = $(filter %_pkg.sv,$(1)) $(filter-out %_pkg.sv,$(1))
 
+# run-time copies of macro views
+# The regfile's M4 obstruction stops 0.1 um inside its pin edge, and the router ran wire ends into that
+# gap, against the supply bars there. The copy blocks M4 over the whole macro, as the other SRAM views do.
+MACRO_LEF_fakeregfile_128x64 := $(BUILD)/macros/fakeregfile_128x64.lef
+
 # partition
 quadrant_RTL ?= $(call rtl_files,$(wildcard rtl/common/*.sv rtl/quadrant/*.sv))
 quadrant_SDC ?= constraints/quadrant/flow.sdc
@@ -33,10 +38,14 @@ lamprey_VIEWS := $(BUILD)/quadrant/views/quadrant.lef $(BUILD)/quadrant/views/qu
 
 include tools/flow.mk
 include mk/ci.mk
+include tools/sim.mk
 
 .PHONY: synth-quadrant floorplan-quadrant place-quadrant views-quadrant quadrant-placed
 .PHONY: check-flow-quadrant check-floorplan-quadrant check-quadrant equivalence-quadrant ci-flow
 .PHONY: synth-lamprey floorplan-lamprey place-lamprey check-lamprey lamprey-placed
+.PHONY: cts-quadrant route-quadrant final-quadrant gds-quadrant
+.PHONY: cts-lamprey route-lamprey final-lamprey gds-lamprey views-lamprey
+.PHONY: handoff pictures signoff-layout
 
 synth-quadrant: $(BUILD)/quadrant/synth/netlist.v
 floorplan-quadrant: $(BUILD)/quadrant/floorplan.odb
@@ -48,6 +57,10 @@ check-quadrant: check-flow-quadrant check-floorplan-quadrant
 quadrant-placed: check-quadrant views-quadrant
 equivalence-quadrant: $(BUILD)/quadrant/eqcheck/pass.txt
 ci-flow: check-quadrant
+cts-quadrant: $(BUILD)/quadrant/cts.odb
+route-quadrant: $(BUILD)/quadrant/routed.odb
+final-quadrant: $(BUILD)/quadrant/final.odb
+gds-quadrant: $(BUILD)/quadrant/final.gds
 
 # the top is synthesized against the partition's views once they exist, so
 # its layout targets build the views in a make of their own first
@@ -60,3 +73,80 @@ lamprey_floorplan-lamprey := $(BUILD)/lamprey/floorplan.odb
 lamprey_place-lamprey := $(BUILD)/lamprey/placed.odb
 lamprey_check-lamprey := $(BUILD)/lamprey/reports/check.txt $(BUILD)/lamprey/reports/floorplan_check.txt
 lamprey_lamprey-placed := $(lamprey_check-lamprey)
+
+# from the clock tree on, the top is built against the routed partition's views, so the
+# partition is finished first and the top synthesized again against its final views
+cts-lamprey route-lamprey final-lamprey gds-lamprey views-lamprey:
+	@$(MAKE) --no-print-directory gds-quadrant
+	@$(MAKE) --no-print-directory views-quadrant
+	@$(MAKE) --no-print-directory $(lamprey_$@)
+
+lamprey_cts-lamprey := $(BUILD)/lamprey/cts.odb
+lamprey_route-lamprey := $(BUILD)/lamprey/routed.odb
+lamprey_final-lamprey := $(BUILD)/lamprey/final.odb
+lamprey_gds-lamprey := $(BUILD)/lamprey/final.gds
+lamprey_views-lamprey := $(BUILD)/lamprey/views/lamprey.lef
+
+signoff-layout:
+	@$(MAKE) --no-print-directory gds-lamprey views-lamprey
+
+# gds of a level: its routed def with the cells' own layouts, the partition's inside the top
+KLAYOUT_PYTHON ?= python3
+EMPTY_LAYOUTS := fakeram_.* fakeregfile_.*
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+quadrant_GDS := $(CELL_GDS)
+lamprey_GDS := $(BUILD)/quadrant/final.gds $(CELL_GDS)
+
+$(BUILD)/%/gds.stamp: $(BUILD)/%/final.odb FORCE
+	$(call stamp,$(BUILD)/$*/final.def scripts/write_gds.py $(call macro_lefs,$*) $($*_GDS),$(EMPTY_LAYOUTS))
+
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp $$($$*_GDS)
+	$(call run,$*,gds,$(KLAYOUT_PYTHON) scripts/write_gds.py --def $(BUILD)/$*/final.def --top $* \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$*),--lef $(lef)) \
+	  $(foreach gds,$($*_GDS),--gds $(gds)) $(foreach name,$(EMPTY_LAYOUTS),--allow-empty '$(name)') --output $@)
+
+# hand-off views of both levels: gds, abstract, timing views, netlist, parasitics and the mode constraints
+HANDOFF := $(BUILD)/handoff
+CORNERS := slow typical fast
+handoff_files = $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v \
+  $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+  $(patsubst constraints/$(1)/%,$(HANDOFF)/$(1)/%,$(filter-out %/layout.sdc,$(wildcard constraints/$(1)/*.sdc)))
+
+handoff:
+	@$(MAKE) --no-print-directory signoff-layout
+	@$(MAKE) --no-print-directory $(foreach level,quadrant lamprey,$(call handoff_files,$(level)))
+	@echo "handoff: $(HANDOFF)/quadrant $(HANDOFF)/lamprey"
+
+$(HANDOFF)/%.gds: $$(BUILD)/$$(notdir $$*)/final.gds
+	@mkdir -p $(dir $@) && cp $< $@
+$(HANDOFF)/%.lef: $$(BUILD)/$$(notdir $$*)/views/$$(notdir $$*).lef
+	@mkdir -p $(dir $@) && cp $< $@
+$(HANDOFF)/%.v: $$(BUILD)/$$(notdir $$*)/final.v
+	@mkdir -p $(dir $@) && cp $< $@
+$(HANDOFF)/%.lib: $$(BUILD)/$$(firstword $$(subst /, ,$$*))/views/$$(notdir $$*).lib
+	@mkdir -p $(dir $@) && cp $< $@
+$(HANDOFF)/%.spef: $$(BUILD)/$$(firstword $$(subst /, ,$$*))/final_$$(lastword $$(subst _, ,$$*)).spef
+	@mkdir -p $(dir $@) && cp $< $@
+$(HANDOFF)/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@) && cp $< $@
+
+# pictures of the routed levels for the documents; laypnr draws none, so openroad does
+OPENROAD ?= openroad
+FIGURES := doc/figures
+
+pictures:
+	@$(MAKE) --no-print-directory signoff-layout
+	@$(MAKE) --no-print-directory $(FIGURES)/quadrant.png $(FIGURES)/lamprey.png
+
+$(FIGURES)/%.png: $(BUILD)/%/final.odb scripts/layout_picture.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$*)' \
+	  PICTURE_DEF=$(BUILD)/$*/final.def PICTURE_WIDTH=800 PICTURE_PNG=$@ \
+	  $(OPENROAD) -exit scripts/layout_picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 || { tail -5 $(BUILD)/$*/logs/picture.log; exit 1; }
+
+# regfile view with its M4 obstruction over the whole macro
+$(BUILD)/macros/fakeregfile_128x64.lef: $(LEF_DIR)/fakeregfile_128x64.lef
+	@mkdir -p $(dir $@)
+	sed 's/^\( *\)RECT 0.1 0 8.260 33.600 ;/\1RECT 0 0 8.360 33.600 ;/' $< > $@.new
+	@! grep -q 'RECT 0.1 0 8.260 33.600' $@.new
+	@mv $@.new $@

@@ -83,6 +83,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=scene",
@@ -93,7 +94,9 @@
       "+test=stall",
       "+test=bist",
       "+test=shift",
-      "+test=drops"
+      "+test=drops",
+      "+test=saturation",
+      "+test=hazards"
     ]
   },
   "spec": "doc/plan.rst",

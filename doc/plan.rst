@@ -248,7 +248,9 @@ Lane FIFOs and dispatcher
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each lane has an asynchronous FIFO of ``LANE_FIFO_DEPTH`` (16) words from ``clk_sensor`` to ``clk_core``
-with Gray pointers. A word that finds its FIFO full is dropped and counted in ``DROP_COUNT_L``. The
+with Gray pointers, and the dispatcher holds each lane's head word in a register of its own, so a lane
+holds 17 words while its quadrant takes none. A word that finds its FIFO full is dropped and counted in
+``DROP_COUNT_L``. The
 dispatcher has one round-robin arbiter for each quadrant over the four lane heads, and sends at most one
 event a cycle to each quadrant when it holds a credit for it. A lane head waits while its quadrant has no
 credit or the arbiter serves another lane.
