@@ -1,0 +1,19 @@
+Runs
+====
+
+One row for each run that reached a stage and decided something. Slack is at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV derates and 30 ps setup uncertainty, with ideal clocks before the clock
+tree. Overflow and DRC counts come from global and detailed routing, so they are empty before routing.
+Area is the standard-cell area of the level without macros, after the stage. Each run names the
+commit it was made from. An empty field was not recorded.
+
+=== ========== ======== ================ ======== ======== ====== ======== ===== ============ ==========================
+run level      commit   stage reached    WNS (ps) TNS (ps) hold   overflow DRC   area (um2)   record
+=== ========== ======== ================ ======== ======== ====== ======== ===== ============ ==========================
+1   quadrant   7490bc6  synthesis                                                2,263        first_synthesis
+1   lamprey    7490bc6  synthesis                                                2,578        first_synthesis
+2   quadrant   58df471  placement        \+80     0                              2,677        first_placement
+2   lamprey    58df471  placement        -3,121   -301,520                                    first_placement
+3   lamprey    7490bc6  placement        \+82     0                              3,307        first_placement
+3   quadrant   7490bc6  placement        \+69     0                              2,677        first_placement
+=== ========== ======== ================ ======== ======== ====== ======== ===== ============ ==========================
