@@ -9,13 +9,18 @@ SDC_DIR := /opt/signoff
 .PRECIOUS: $(BUILD)/%/synth.stamp $(BUILD)/%/synth/netlist.v \
   $(BUILD)/%/floorplan.stamp $(BUILD)/%/floorplan.odb $(BUILD)/%/scan.stamp $(BUILD)/%/scan.odb \
   $(BUILD)/%/place.stamp $(BUILD)/%/place.odb $(BUILD)/%/stitch.stamp $(BUILD)/%/stitch.odb \
-  $(BUILD)/%/placed.stamp $(BUILD)/%/placed.odb
+  $(BUILD)/%/placed.stamp $(BUILD)/%/placed.odb $(BUILD)/%/cts.stamp $(BUILD)/%/cts.odb \
+  $(BUILD)/%/hold_shift.stamp $(BUILD)/%/hold_shift.odb $(BUILD)/%/hold_capture.stamp $(BUILD)/%/hold_capture.odb \
+  $(BUILD)/%/global_route.stamp $(BUILD)/%/global_route.odb $(BUILD)/%/routed.stamp $(BUILD)/%/routed.odb \
+  $(BUILD)/%/final.stamp $(BUILD)/%/final.odb $(BUILD)/%/gds.stamp $(BUILD)/%/final.gds
 FORCE:
 
-macro_lefs = $(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef) $(filter %.lef,$($(1)_VIEWS))
+macro_lefs = $(foreach macro,$($(1)_MACROS),$(or $(MACRO_LEF_$(macro)),$(LEF_DIR)/$(macro).lef)) \
+  $(filter %.lef,$($(1)_VIEWS))
 macro_libs = $(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib) \
   $(subst _slow.lib,_CORNER.lib,$(filter %.lib,$($(1)_VIEWS)))
 slow_libs = $(subst CORNER,slow,$(call macro_libs,$(1)))
+corner_libs = $(sort $(foreach corner,slow fast,$(subst CORNER,$(corner),$(call macro_libs,$(1)))))
 
 # synthesis times a black box by its view where that is built, else leaves it untimed
 synth_libs = $(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib) $(wildcard $(filter %.lib,$($(1)_VIEWS)))
@@ -54,7 +59,7 @@ $(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth.stamp
 	  cell_libs '$(CELL_LIBS)' macro_libs '$(call synth_libs,$*)')
 
 # floorplan, scan swap, global placement, scan stitch, repair
-$(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth/netlist.v $$($$*_VIEWS) FORCE
+$(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth/netlist.v $$($$*_VIEWS) $$(call macro_lefs,$$*) FORCE
 	$(call stamp,$(BUILD)/$*/synth/netlist.v $(call flow_scripts,$*,floorplan) flow/$*/floorplan.tcl \
 	  $($*_SDC) $(call macro_lefs,$*) $(subst CORNER,slow,$(call macro_libs,$*)),$(call pnr_env,$*))
 
@@ -85,6 +90,46 @@ $(BUILD)/%/placed.stamp: $(BUILD)/%/stitch.odb FORCE
 $(BUILD)/%/placed.odb: $(BUILD)/%/placed.stamp
 	$(call run,$*,repair,$(call pnr,$*,repair))
 
+# clock tree, global route, detailed route, fill and the final database with its parasitics
+$(BUILD)/%/cts.stamp: $(BUILD)/%/placed.odb FORCE
+	$(call stamp,$(BUILD)/$*/placed.def $(call flow_scripts,$*,cts) flow/$*/clock.tcl $($*_SDC) \
+	  $(call corner_libs,$*),$(call pnr_env,$*))
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.stamp
+	$(call run,$*,cts,$(call pnr,$*,cts))
+
+$(BUILD)/%/hold_shift.stamp: $(BUILD)/%/cts.odb FORCE
+	$(call stamp,$(BUILD)/$*/cts.def $(call flow_scripts,$*,test_hold) $(wildcard constraints/$*/*.sdc),$(call pnr_env,$*))
+
+$(BUILD)/%/hold_shift.odb: $(BUILD)/%/hold_shift.stamp
+	$(call run,$*,hold_shift,TEST_MODE=shift STAGE_INPUT=cts $(call pnr,$*,test_hold))
+
+$(BUILD)/%/hold_capture.stamp: $(BUILD)/%/hold_shift.odb FORCE
+	$(call stamp,$(BUILD)/$*/hold_shift.def $(call flow_scripts,$*,test_hold) $(wildcard constraints/$*/*.sdc),$(call pnr_env,$*))
+
+$(BUILD)/%/hold_capture.odb: $(BUILD)/%/hold_capture.stamp
+	$(call run,$*,hold_capture,TEST_MODE=capture STAGE_INPUT=hold_shift $(call pnr,$*,test_hold))
+
+$(BUILD)/%/global_route.stamp: $(BUILD)/%/hold_capture.odb FORCE
+	$(call stamp,$(BUILD)/$*/hold_capture.def $(call flow_scripts,$*,global_route) $($*_SDC),$(call pnr_env,$*))
+
+$(BUILD)/%/global_route.odb: $(BUILD)/%/global_route.stamp
+	$(call run,$*,global_route,$(call pnr,$*,global_route))
+
+$(BUILD)/%/routed.stamp: $(BUILD)/%/global_route.odb FORCE
+	$(call stamp,$(BUILD)/$*/global_route.def $(call flow_scripts,$*,detailed_route),$(call pnr_env,$*))
+
+$(BUILD)/%/routed.odb: $(BUILD)/%/routed.stamp
+	$(call run,$*,detailed_route,$(call pnr,$*,detailed_route))
+
+$(BUILD)/%/final.stamp: $(BUILD)/%/routed.odb $$($$*_SUPPLY) FORCE
+	$(call stamp,$(BUILD)/$*/routed.def $(call flow_scripts,$*,final) $($*_SDC) $($*_SUPPLY),$(call pnr_env,$*))
+
+$(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
+	$(call run,$*,final,$(call pnr,$*,final))
+
+$(BUILD)/%/reports/final_power.txt: $(BUILD)/%/final.odb ;
+
 # checks of the placed level: constraints, legality and supply, then the floorplan targets
 $(BUILD)/%/reports/check.txt: $(BUILD)/%/placed.odb FORCE
 	$(call run,$*,check,$(call pnr,$*,check))
@@ -92,14 +137,20 @@ $(BUILD)/%/reports/check.txt: $(BUILD)/%/placed.odb FORCE
 $(BUILD)/%/reports/floorplan_check.txt: $(BUILD)/%/placed.odb FORCE
 	$(call run,$*,floorplan_check,$(call pnr_env,$*) $(PNR) -exit scripts/check_floorplan.tcl)
 
-# abstract and timing views of the partition, one session for each corner
-$(BUILD)/quadrant/views.stamp: $(BUILD)/quadrant/placed.odb FORCE
-	$(call stamp,$(BUILD)/quadrant/placed.def $(call flow_scripts,quadrant,views) $(quadrant_SDC),$(call pnr_env,quadrant))
+# abstract and timing views, one session for each corner; the partition's come from its final
+# database once that exists, and from the placed one before, which is what ci has
+view_source = $(if $(filter quadrant,$(1)),$(if $(wildcard $(BUILD)/quadrant/final.odb),final,placed),final)
 
-$(BUILD)/quadrant/views/quadrant.lef $(BUILD)/quadrant/views/quadrant_slow.lib &: $(BUILD)/quadrant/views.stamp
-	$(call run,quadrant,views_slow,CORNER=SS $(call pnr,quadrant,views))
-	$(call run,quadrant,views_typical,CORNER=TT $(call pnr,quadrant,views))
-	$(call run,quadrant,views_fast,CORNER=FF $(call pnr,quadrant,views))
+define views_rules
+$$(BUILD)/$(1)/views.stamp: $$(BUILD)/$(1)/$$(call view_source,$(1)).odb FORCE
+	$$(call stamp,$$(BUILD)/$(1)/$$(call view_source,$(1)).def $$(call flow_scripts,$(1),views) $$($(1)_SDC),$$(call pnr_env,$(1)) $$(call view_source,$(1)))
+
+$$(BUILD)/$(1)/views/$(1).lef $$(BUILD)/$(1)/views/$(1)_slow.lib &: $$(BUILD)/$(1)/views.stamp
+	$$(call run,$(1),views_slow,VIEW_SOURCE=$$(call view_source,$(1)) CORNER=SS $$(call pnr,$(1),views))
+	$$(call run,$(1),views_typical,VIEW_SOURCE=$$(call view_source,$(1)) CORNER=TT $$(call pnr,$(1),views))
+	$$(call run,$(1),views_fast,VIEW_SOURCE=$$(call view_source,$(1)) CORNER=FF $$(call pnr,$(1),views))
+endef
+$(foreach level,quadrant lamprey,$(eval $(call views_rules,$(level))))
 
 # equivalence of the stitched and placed partition with the rtl, shift held off
 EQ := $(BUILD)/quadrant/eqcheck
