@@ -35,6 +35,8 @@ lamprey_SDC ?= constraints/lamprey/layout.sdc
 lamprey_MACROS := fakeram_256x64 fakeram_256x128
 lamprey_BLACKBOXES := quadrant
 lamprey_VIEWS := $(BUILD)/quadrant/views/quadrant.lef $(BUILD)/quadrant/views/quadrant_slow.lib
+# the flow's own drop estimate feeds the top at its bumps and draws the partition's reported power
+lamprey_SUPPLY := $(BUILD)/lamprey/bumps_VDD.vsrc $(BUILD)/quadrant/reports/final_power.txt
 
 include tools/flow.mk
 include mk/ci.mk
@@ -45,7 +47,7 @@ include tools/sim.mk
 .PHONY: synth-lamprey floorplan-lamprey place-lamprey check-lamprey lamprey-placed
 .PHONY: cts-quadrant route-quadrant final-quadrant gds-quadrant
 .PHONY: cts-lamprey route-lamprey final-lamprey gds-lamprey views-lamprey
-.PHONY: handoff pictures signoff-layout
+.PHONY: handoff pictures signoff-layout power-sources
 
 synth-quadrant: $(BUILD)/quadrant/synth/netlist.v
 floorplan-quadrant: $(BUILD)/quadrant/floorplan.odb
@@ -105,6 +107,14 @@ $(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp $$($$*_GDS)
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$*),--lef $(lef)) \
 	  $(foreach gds,$($*_GDS),--gds $(gds)) $(foreach name,$(EMPTY_LAYOUTS),--allow-empty '$(name)') --output $@)
 
+# the bumps' feed points: in the top's sign-off configuration from its routed grid, and for the
+# flow's own estimate from its floorplan, at the slow corner's supply
+power-sources: $(BUILD)/lamprey/final.odb scripts/bump_sources.py
+	$(KLAYOUT_PYTHON) scripts/bump_sources.py --def $(BUILD)/lamprey/final.def --config signoff/lamprey.toml
+
+$(BUILD)/lamprey/bumps_VDD.vsrc: $(BUILD)/lamprey/floorplan.odb scripts/bump_sources.py
+	$(KLAYOUT_PYTHON) scripts/bump_sources.py --def $(BUILD)/lamprey/floorplan.def --vsrc $(BUILD)/lamprey/bumps --volts 0.63
+
 # hand-off views of both levels: gds, abstract, timing views, netlist, parasitics and the mode constraints
 HANDOFF := $(BUILD)/handoff
 CORNERS := slow typical fast
@@ -150,3 +160,46 @@ $(BUILD)/macros/fakeregfile_128x64.lef: $(LEF_DIR)/fakeregfile_128x64.lef
 	sed 's/^\( *\)RECT 0.1 0 8.260 33.600 ;/\1RECT 0 0 8.360 33.600 ;/' $< > $@.new
 	@! grep -q 'RECT 0.1 0 8.260 33.600' $@.new
 	@mv $@.new $@
+
+# own checks of the routed levels
+CHECKS ?= $(BUILD)/checks
+CHECK_JOBS := 4
+OWN_CHECKS := scan-shift-sim bist-netlist-sim flat-timing level-figures
+SRAM_LIBS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(LIB_DIR)/$(macro).lib)
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+scan-shift-sim:
+	python3 -B scripts/scan_shift_sim.py --build $(BUILD) --out $(CHECKS)/scan_shift_sim --work $(CHECKS)/netlist_sim \
+	  --libs '$(CELL_LIBS)' --macro-libs '$(SRAM_LIBS)' --jobs $(CHECK_JOBS)
+
+bist-netlist-sim:
+	python3 -B scripts/bist_netlist_sim.py --build $(BUILD) --out $(CHECKS)/bist_netlist_sim --work $(CHECKS)/netlist_sim \
+	  --libs '$(CELL_LIBS)' --jobs $(CHECK_JOBS)
+
+flat-timing:
+	python3 -B scripts/flat_timing.py --build $(BUILD) --out $(CHECKS)/flat_timing \
+	  --libs '$(CELL_LIBS)' --macro-libs '$(SRAM_LIBS)' --jobs $(CHECK_JOBS)
+
+level-figures: $(BUILD)/macros/fakeregfile_128x64.lef
+	python3 -B scripts/level_figures.py --build $(BUILD) --out $(CHECKS)/level_figures --libs '$(CELL_LIBS)' \
+	  --quadrant-libs '$(call macro_libs,quadrant)' --lamprey-libs '$(call macro_libs,lamprey)' \
+	  --tech-lef $(TECH_LEF) --cell-lefs '$(CELL_LEFS)' --quadrant-lefs '$(call macro_lefs,quadrant)' \
+	  --lamprey-lefs '$(call macro_lefs,lamprey)' --jobs $(CHECK_JOBS)
+
+# the checks run one after the other, because the two simulations share their builds
+own-checks:
+	@mkdir -p $(CHECKS)
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1; then \
+	    passed=$$((passed + 1)); verdict=PASS; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAIL; \
+	  fi; \
+	  echo "$$verdict $$check ($$(($$(date +%s) - start)) s, $(CHECKS)/$$check.log)"; \
+	  grep '^FAIL' $(CHECKS)/$$check.log | sed 's/^/  /'; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee $(CHECKS)/summary; \
+	[ $$failed -eq 0 ]

@@ -20,13 +20,23 @@ proc corner_role {corner} {
   return [dict get {SS slow TT typical FF fast} $corner]
 }
 
-proc read_libraries {{corner SS}} {
+# with several corners each gets its own libraries, named by role
+proc read_libraries {{corners SS}} {
+  if {[llength $corners] > 1} {
+    define_corners {*}[lmap corner $corners {corner_role $corner}]
+  }
   read_lef $::env(TECH_LEF)
   foreach file [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $file
   }
-  foreach file [liberty_files $corner] {
-    read_liberty $file
+  foreach corner $corners {
+    foreach file [liberty_files $corner] {
+      if {[llength $corners] > 1} {
+        read_liberty -corner [corner_role $corner] $file
+      } else {
+        read_liberty $file
+      }
+    }
   }
 }
 
@@ -36,8 +46,8 @@ proc read_constraints {} {
   set_dont_use $::env(DONT_USE)
 }
 
-proc load_stage {stage {corner SS}} {
-  read_libraries $corner
+proc load_stage {stage {corners SS}} {
+  read_libraries $corners
   read_db $::build/$stage.odb
   read_constraints
 }
@@ -53,7 +63,11 @@ proc report_stage {stage} {
   report_design_area > $file
   report_worst_slack -max >> $file
   report_tns >> $file
+  report_worst_slack -min >> $file
+  report_tns -min >> $file
   report_checks -path_delay max -group_path_count 5 -fields {slew fanout} -digits 3 >> $file
+  report_checks -path_delay max -slack_max 0 -group_path_count 1000 -format end > $::build/reports/${stage}_setup_ends.txt
+  report_checks -path_delay min -slack_max 0 -group_path_count 1000 -format end > $::build/reports/${stage}_hold_ends.txt
 }
 
 proc microns {value} {
@@ -191,5 +205,106 @@ proc remove_unread {net} {
   odb::dbNet_destroy $net
   foreach input [lsort -unique $inputs] {
     remove_unread $input
+  }
+}
+
+# sram clock pins come off the clock before the tree is built and go back on the registers'
+# branches after it, since the builder would give the macros a tree of their own ahead of the flops
+proc detach_memory_clocks {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![string match fake* [$master getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[sta::is_clock $pin]} {
+        lappend detached [list $iterm [$net getName]]
+        $iterm disconnect
+      }
+    }
+  }
+  return $detached
+}
+
+# each macro clock pin gets a buffer of its own beside it, fed from the net that feeds the
+# nearest leaf buffer, so that the macro is clocked about when the registers around it are
+proc attach_memory_clocks {detached} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach entry $detached {
+    lassign $entry iterm root
+    lassign [iterm_center $iterm] x y
+    set nearest ""
+    foreach net [register_leaves [$block findNet $root]] {
+      lassign [iterm_center [driver_of $net]] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest [[driver_of $net] getInst]
+        set best $distance
+      }
+    }
+    foreach input [$nearest getITerms] {
+      if {[$input isInputSignal]} {
+        set trunk [$input getNet]
+      }
+    }
+    $iterm connect $trunk
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins [get_pins $pin] \
+      -location [list [microns $x] [microns $y]] -buffer_name clkbuf_memory_$count -net_name clknet_memory_$count
+    puts "clock: $pin on [$trunk getName] beside [$nearest getName]"
+    incr count
+  }
+}
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$net getName] has no driving cell"
+}
+
+# the nets of a clock tree that drive register clock pins, found through its buffers
+proc register_leaves {net} {
+  set leaves {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[register_leaves [$output getNet]]
+        }
+      }
+    } elseif {[$master isSequential] && ![$master isBlock]} {
+      incr registers
+    }
+  }
+  if {$registers > 0} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc report_clocks {file} {
+  foreach corner {slow fast} {
+    report_clock_latency -corner $corner >> $file
+    report_clock_skew -corner $corner >> $file
   }
 }

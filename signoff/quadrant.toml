@@ -49,6 +49,7 @@ model = ["models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+lef = "$build/macros/fakeregfile_128x64.lef"
 
 [[allow]]
 what = "unread_input"

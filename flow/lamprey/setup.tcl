@@ -28,3 +28,19 @@ set scan_path rows
 
 # placement
 set place_density 0.4
+
+# clock tree and repair
+set hold_margin 10
+
+# routing; detailed routing starts only from global routes that miss setup by less than the floor,
+# which it mostly wins back
+set route_adjustment 0.25
+set route_setup_floor -20
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+
+# supply drop estimate: SRAMs at the requirements' power, sources at the bumps
+set memory_power {fakeram_256x128 2.0e-3 fakeram_256x64 1.2e-3}
+set supply_sources bumps

@@ -1,5 +1,6 @@
 proc floorplan_outline {} {
   global bank_master map_master utilization repair_allowance macro_halo tap_distance tap_master least_row_width
+  global edge_band
 
   set cell_area 0.0
   set scan_growth 0.0
@@ -43,8 +44,11 @@ proc floorplan_outline {} {
 
   puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, core %.3f x %.3f um" \
     $cell_area $scan_growth $width $height]
-  set outline [list 0 0 $width $height]
-  return [list $outline $outline]
+  # the rails and straps at the core's north and south edges reach up to 23 nm beyond it, which would
+  # put the abstract's obstructions over the pins, so the die keeps a band of edge_band above and below
+  set die [list 0 0 $width [expr {$height + 2 * $edge_band}]]
+  set core [list 0 $edge_band $width [expr {$height + $edge_band}]]
+  return [list $die $core]
 }
 
 proc place_macros {} {
@@ -88,11 +92,12 @@ proc power_grid {} {
   global_connect
   set_voltage_domain -name CORE -power VDD -ground VSS
 
-  # rails, M5 and M6 straps; the M6 straps are the block's supply pins
+  # rails, M5 and M6 straps; the M6 straps are the block's supply pins. The M2 rails have 46 ohm/um,
+  # so the M5 straps stand at a third of the M6 pitch, to keep each row end beside a macro near one.
   define_pdn_grid -name core -voltage_domains CORE -pins M6
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
