@@ -1,0 +1,89 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import os
+import re
+import subprocess
+import sys
+import time
+
+SCRIPTS = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, SCRIPTS)
+
+from verdict import Results
+
+MODES = ["func", "bist", "capture", "shift"]
+CORNERS = ["SS", "FF"]
+FIGURES = {
+    "setup": r"^worst slack max (\S+)$",
+    "hold": r"^worst slack min (\S+)$",
+    "setup_tns": r"^tns max (\S+)$",
+    "hold_tns": r"^tns min (\S+)$",
+    "unannotated": r"^unannotated drivers with loads (\S+)$",
+}
+
+
+def session(arguments, mode, corner):
+    out = os.path.join(arguments.out, mode, corner)
+    os.makedirs(out, exist_ok=True)
+    environment = dict(os.environ, BUILD_DIR=arguments.build, MODE=mode, CORNER=corner, OUT_DIR=out,
+                       CELL_LIBS=arguments.libs, MACRO_LIBS=arguments.macro_libs)
+    log = os.path.join(out, "sta.log")
+    start = time.time()
+    with open(log, "w") as handle:
+        result = subprocess.run(["sta", "-no_splash", "-threads", "1", "-exit",
+                                 os.path.join(SCRIPTS, "flat_timing.tcl")],
+                                env=environment, stdout=handle, stderr=subprocess.STDOUT)
+    with open(log) as handle:
+        text = handle.read()
+    figures = {}
+    for name, pattern in FIGURES.items():
+        found = re.findall(pattern, text, re.M)
+        try:
+            figures[name] = float(found[0]) if len(found) == 1 else None
+        except ValueError:
+            figures[name] = None
+    problems = [line for line in text.splitlines()
+                if re.match(r"(Error|\[ERROR)", line) or (line.startswith("Warning") and ".sdc" in line)]
+    if result.returncode != 0:
+        problems.append(f"sta exited with {result.returncode}")
+    return mode, corner, figures, problems, log, time.time() - start
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--libs", required=True, help="the cell liberty files of the slow corner, space separated")
+    parser.add_argument("--macro-libs", required=True, help="the srams' liberty files, space separated")
+    parser.add_argument("--jobs", type=int, default=4)
+    arguments = parser.parse_args()
+
+    results = Results()
+    start = time.time()
+    needed = [os.path.join(arguments.build, level, name) for level in ("quadrant", "lamprey")
+              for name in ("final.v", "final_slow.spef", "final_fast.spef")]
+    missing = [path for path in needed if not os.path.exists(path)]
+    if missing:
+        results.judge(False, "flat timing", f"missing {' '.join(missing)}")
+        return results.summary("flat timing", time.time() - start)
+
+    with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
+        sessions = list(pool.map(lambda pair: session(arguments, *pair),
+                                 [(mode, corner) for corner in CORNERS for mode in MODES]))
+    for mode, corner, figures, problems, log, seconds in sessions:
+        if figures["unannotated"] != 0:
+            problems.append(f"{figures['unannotated']} loaded drivers without parasitics")
+        for check in ("setup", "hold"):
+            slack = figures[check]
+            tns = figures[check + "_tns"]
+            detail = f"worst slack {slack} ps, tns {tns} ps" if slack is not None else f"no slack in {log}"
+            if problems:
+                detail += f"; {problems[0]}"
+            results.judge(slack is not None and tns is not None and slack >= 0 and not problems,
+                          f"flat {check} {mode} {corner}", f"{detail} ({seconds:.0f} s)")
+    return results.summary("flat timing", time.time() - start)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
