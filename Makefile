@@ -203,3 +203,11 @@ own-checks:
 	done; \
 	echo "$$passed passed, $$failed failed" | tee $(CHECKS)/summary; \
 	[ $$failed -eq 0 ]
+
+# whole sign-off: both levels to GDS, the sign-off command at each level, partition first, then the
+# project's own checks
+.PHONY: signoff
+signoff: signoff-layout
+	signoff run signoff/quadrant.toml -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/quadrant
+	signoff run signoff/lamprey.toml -D build=$(BUILD) -j 4 --out $(BUILD)/signoff/lamprey
+	$(MAKE) --no-print-directory own-checks

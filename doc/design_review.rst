@@ -43,9 +43,9 @@ R8   SRAM contents survive a reset or BIST: old   medium   Each level clears eve
 R9   Case analysis on ``test_mode`` in the flow   medium   The flow SDC leaves ``test_mode``,           CI flow check (unconstrained endpoints);
      holds each clock-gate enable at 1, and the            ``scan_en`` and ``mbist_mode`` free; only    ``signoff run --early`` at both levels
      timer then times no register                          the sign-off modes hold them
-R10  One source point per bump gives 2.7% drop    medium   Shares of 0.4% for the partition and 2.0%    sign-off check ``ir`` at each level (not
-     at the top, above a 1.8% share                        for the top at the burst's power; bumps      run yet: the levels are not routed)
-                                                           modelled over their pads
+R10  One source point per bump gives 2.7% drop    medium   Shares of 0.4% for the partition and 2.0%    sign-off check ``ir`` at each level, at
+     at the top, above a 1.8% share                        for the top at the burst's power; bumps      the burst's power (the shift power
+                                                           modelled over their pads                     configuration is not set up yet)
 ==== ============================================ ======== ============================================ ==========================================
 
 Second review

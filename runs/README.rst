@@ -3,7 +3,8 @@ Runs
 
 One row for each run that reached a stage and decided something. Slack is at the slow corner (SS,
 0.63 V, 100 C) with 5% OCV derates and 30 ps setup uncertainty, with ideal clocks before the clock
-tree. Overflow and DRC counts come from global and detailed routing, so they are empty before routing.
+tree and propagated clocks on extracted parasitics after routing, where hold is the worst of every
+mode at SS, TT and FF. Overflow and DRC counts come from global and detailed routing, so they are empty before routing.
 Area is the standard-cell area of the level without macros, after the stage. Each run names the
 commit it was made from. An empty field was not recorded.
 
@@ -16,4 +17,6 @@ run level      commit   stage reached    WNS (ps) TNS (ps) hold   overflow DRC  
 2   lamprey    58df471  placement        -3,121   -301,520                                    first_placement
 3   lamprey    7490bc6  placement        \+82     0                              3,307        first_placement
 3   quadrant   7490bc6  placement        \+69     0                              2,677        first_placement
+4   quadrant   5831117  route, GDS       \+93     0        \+9    0        0     2,749        first_route
+4   lamprey    5831117  route, GDS       \+85     0        \+6    0        0     3,764        first_route
 === ========== ======== ================ ======== ======== ====== ======== ===== ============ ==========================
