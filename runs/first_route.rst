@@ -49,8 +49,15 @@ setup slack, SS              +64 ps     +85 ps
 DRC, LVS                     not run    clean
 ============================ ========== ==========
 
-The top's power (23.7 mW) and its IR check count the partitions only as their views and the SRAM
-estimates state, so both are estimates. The own flat timing of both netlists with every instance's
+The top's power (23.7 mW) and its IR check (0.64%) counted the partitions at 0 mW, because the run was
+built outside the project's ``build/`` folder and found no partition run of its own. With each partition
+added at its own 33.5 mW in a configuration that was not committed, the drop read 0.96% on VDD and 0.91%
+on VSS, within the top's share of 2.0%. Both figures rest on the SRAMs' estimated power.
+
+Routing the top first gave 1,073 shorts, one at every partition pin, because the partition's edge rails
+reach 9 to 23 nm past its die and its abstract then covered the pins. The partition's die now keeps a
+2.16 um band above and below its core, which grows it to 103.9 x 108.0 um and the top's die to 217.5 x
+313.2 um. The own flat timing of both netlists with every instance's
 parasitics gives +76 ps setup (func, SS) and +6.6 ps hold (shift, FF). The phase-0 clock reaches the
 sensor and register-port registers through the test mux 147 ps after the registers behind the top's
 gate, which is the shift mode's skew at SS.
