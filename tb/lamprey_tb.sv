@@ -91,12 +91,15 @@ module lamprey_tb;
     end
   end
 
+  // a tester holds the sensor and register clock pins in test mode, where phase 0 replaces them
+  bit hold_port_clocks = 1'b0;
+
   initial begin
     #0.713;
     forever begin
       clk_sensor = 1'b1;
       #2.0;
-      clk_sensor = 1'b0;
+      clk_sensor = hold_port_clocks;
       #2.0;
     end
   end
@@ -106,7 +109,7 @@ module lamprey_tb;
     forever begin
       clk_reg = 1'b1;
       #5.0;
-      clk_reg = 1'b0;
+      clk_reg = hold_port_clocks;
       #5.0;
     end
   end
@@ -1226,8 +1229,20 @@ module lamprey_tb;
     longint start_cycle;
     watchdog_ns = 40000.0;
     mbist_mode = 1'b1;
+
+    // a start pulse within the core reset starts nothing, before or after the release
+    core_cycles(8);
+    #(core_period * 0.29);
+    mbist_start = 1'b1;
+    core_cycles(12);
+    mbist_start = 1'b0;
     reset_all();
+    core_cycles(4000);
+    if (mbist_done !== 1'b0) begin
+      fail("a start pulse within the core reset started the BIST");
+    end
     register_check(REG_BIST_STATUS, 0);
+
     @(posedge clk_core);
     #(core_period * 0.43);
     mbist_start = 1'b1;
@@ -1354,8 +1369,10 @@ module lamprey_tb;
     end_ns = $realtime;
     $display("FIGURE shift_start_ns %0.0f", start_ns);
     $display("FIGURE shift_end_ns %0.0f", end_ns);
+    run_capture();
 
     // back to functional mode
+    hold_port_clocks = 1'b0;
     monitors_armed = 1'b0;
     rst_core_n = 1'b0;
     rst_sensor_n = 1'b0;
@@ -1375,39 +1392,328 @@ module lamprey_tb;
     wait_frames(2);
   endtask
 
-  // two lanes on one bank give it an event every other cycle, its limit, while the windows read
-  // it out: event reads go ahead of posted writes, so writes wait in the write buffer and a later
-  // event on the same word must take its data from there; each lane alternates two words and
-  // their halves, and each event's pixels are unique, so a lost or stale merge leaves a word that
-  // never legally existed
+  // register access as a tester makes it in test mode, on the edges of scan_clk
+  task automatic tester_register_access(bit write, int address, bit [31:0] data, output bit [31:0] result);
+    int waited;
+    result = '0;
+    @(posedge scan_clk);
+    #1.5;
+    reg_write = write;
+    reg_addr = address[7:0];
+    reg_wdata = data;
+    reg_req = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge scan_clk);
+      if (reg_ack === 1'b1) begin
+        result = reg_rdata;
+        break;
+      end
+      waited++;
+      if (waited > 1000) begin
+        fail($sformatf("no reg_ack in capture mode for the request to 0x%02h", address));
+        break;
+      end
+    end
+    #1.5;
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited <= 1000) begin
+      @(posedge scan_clk);
+      waited++;
+    end
+    if (waited > 1000) begin
+      fail("reg_ack does not fall in capture mode");
+    end
+  endtask
+
+  // capture: the staggered phases run the logic with scan_en low, and the sensor and register
+  // domains take phase 0, so both work while the tester holds their clock pins high
+  task automatic run_capture();
+    bit [31:0] value;
+    int drops [4];
+    int total;
+    int words;
+    words = 60;
+    scan_en = 1'b0;
+    hold_port_clocks = 1'b1;
+    rst_core_n = 1'b0;
+    rst_sensor_n = 1'b0;
+    rst_reg_n = 1'b0;
+    core_cycles(40);
+    #0.3;
+    rst_core_n = 1'b1;
+    rst_sensor_n = 1'b1;
+    rst_reg_n = 1'b1;
+    tester_register_access(1'b0, REG_ID, '0, value);
+    expect_equal("ID in capture mode", value, ID_VALUE);
+    tester_register_access(1'b1, REG_FILTER_WINDOW, 5, value);
+    tester_register_access(1'b0, REG_FILTER_WINDOW, '0, value);
+    expect_equal("FILTER_WINDOW written in capture mode", value, 5);
+
+    // four lanes on one bank of one quadrant, one word a phase: every lane drops
+    for (int i = 0; i < words; i++) begin
+      @(posedge scan_clk);
+      #1.5;
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_valid[lane] = 1'b1;
+        lane_data[lane] = event_word(64 + 4 * (i % 8), lane, pairs_of(8'h0F, 8'h00));
+      end
+    end
+    @(posedge scan_clk);
+    #1.5;
+    lane_valid = '0;
+    repeat (100) @(posedge scan_clk);
+    total = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      tester_register_access(1'b0, REG_DROP_COUNT + lane, '0, value);
+      drops[lane] = value;
+      total += drops[lane];
+      if (drops[lane] < 1 || drops[lane] > words - LANE_WORDS_HELD) begin
+        fail($sformatf("lane %0d dropped %0d of %0d words in capture mode", lane, drops[lane], words));
+      end
+    end
+    // the quadrant takes at most one event a phase
+    if (total < 4 * words - 4 * LANE_WORDS_HELD - words) begin
+      fail($sformatf("%0d of %0d words dropped in capture mode", total, 4 * words));
+    end
+    $display("capture: %0d of %0d words dropped", total, 4 * words);
+  endtask
+
+  // each burst puts all four lanes on one quadrant for longer than a frame: lanes 0 and 1 keep
+  // one bank at its limit and lanes 2 and 3 fill the cycles between, so the window readout
+  // leaves writes waiting in a full write buffer for later reads of their words; within a burst
+  // every word has one lane, and every event unique pixels, so a lost or stale merge leaves a
+  // word that never legally existed
   task automatic run_hazards();
     int bursts;
-    int rows [4][4] = '{'{0, 8, 16, 24}, '{4, 12, 20, 28}, '{226, 234, 242, 250}, '{230, 238, 246, 254}};
-    bursts = 24;
+    bursts = 16;
     void'($value$plusargs("hazard_bursts=%d", bursts));
-    watchdog_ns = 40000.0 + bursts * 400.0;
+    watchdog_ns = 60000.0 + bursts * 1200.0;
     reset_all();
-    configure(65535, 65535, 8, 3);
+    configure(65535, 65535, 16, 3);
     model.history_depth = 400;
     check_content = 1'b1;
     positions_from_model = 1'b1;
     for (int burst_number = 0; burst_number < bursts; burst_number++) begin
-      for (int n = 0; n < 40; n++) begin
+      int q;
+      q = burst_number % 4;
+      for (int round = 0; round < 6; round++) begin
+        for (int step = 0; step < 32; step++) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            int bank;
+            int row;
+            int group;
+            bit [7:0] on;
+            bank = ((burst_number / 4) + (lane < 2 ? 0 : lane - 1)) % 4;
+            row = 8 * ((round + burst_number) % 4);
+
+            // two words and their halves, one word's halves, one half, four rows
+            case (round % 4)
+              0: group = 2 * (step & 1) + ((step >> 1) & 1);
+              1: group = step & 1;
+              2: group = (step >> 2) & 1;
+              default: begin
+                row = 8 * ((step >> 1) & 3);
+                group = 2 * ((step >> 3) & 1) + (step & 1);
+              end
+            endcase
+            row += 224 * (q >> 1) + 4 * (lane & 1) + bank;
+            group += 28 * (q & 1);
+            on = 8'(step * 37 + lane * 11 + burst_number * 101 + round * 53);
+            if (lane < 2 || step % 2 == lane % 2) begin
+              send(lane, event_word(row, group, pairs_of(on, ~on & 8'(step * 91 + round + 5))));
+            end else begin
+              send_idle(lane, 1);
+            end
+          end
+        end
         for (int lane = 0; lane < 4; lane++) begin
-          int group;
-          bit [7:0] on;
-          group = 28 * (lane >> 1) + 2 * (n & 1) + ((n >> 1) & 1);
-          on = 8'(n * 37 + lane * 11 + burst_number * 101);
-          send(lane, event_word(rows[lane][burst_number % 4], group, pairs_of(on, ~on & 8'(n * 91 + 5))));
+          send_idle(lane, 8);
         end
       end
+
+      // quiet, so that a word that another lane writes in a later burst keeps its order
       for (int lane = 0; lane < 4; lane++) begin
-        send_idle(lane, 40);
+        send_idle(lane, 32);
       end
     end
     lanes_drain();
     wait_frames(2);
+    shared_hazards();
+    pooled_hazards();
     expect_no_drops();
+    checker_drain();
+    decaying_pooled_hazards();
+    expect_no_drops();
+  endtask
+
+  // all four lanes on the same words of one bank near its limit, so that events on one word
+  // meet at every spacing; each lane owns two pixels of each half, so the final words do not
+  // depend on how the lanes interleave, and only they are compared
+  task automatic shared_hazards();
+    check_content = 1'b0;
+    for (int burst_number = 0; burst_number < 16; burst_number++) begin
+      int q;
+      int bank;
+      q = burst_number % 4;
+      bank = (burst_number / 4 + q) % 4;
+      for (int round = 0; round < 6; round++) begin
+        for (int step = 0; step < 32; step++) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            bit [31:0] hash;
+            int row;
+            int group;
+            bit [7:0] mask;
+            bit [7:0] on;
+            hash = (((burst_number * 6 + round) * 32 + step) * 4 + lane) * 32'h9E37_79B1;
+            hash = hash ^ (hash >> 13);
+            hash = hash * 32'h85EB_CA6B;
+            hash = hash ^ (hash >> 16);
+            row = 4 * hash[2:0] + (hash[5:4] == 0 ? hash[7:6] : bank);
+            group = hash[9:8];
+            mask = 8'h11 << lane;
+            on = hash[23:16] & mask;
+            if (hash[14:12] < 5) begin
+              send(lane, event_word(224 * (q >> 1) + row, 28 * (q & 1) + group,
+                                    pairs_of(on, ~hash[23:16] & mask)));
+            end else begin
+              send_idle(lane, 1);
+            end
+          end
+        end
+        for (int lane = 0; lane < 4; lane++) begin
+          send_idle(lane, 8);
+        end
+      end
+    end
+    lanes_drain();
+    core_cycles(int'(model.settle_cycles));
+    wait_frames(2);
+    check_content = 1'b1;
+    wait_frames(2);
+  endtask
+
+  // the cell pairs again with one epoch a tick and bursts early in each tick, so that the first
+  // update of a tick decays the word and the updates behind it must take the decayed word; the
+  // epoch is then frozen, and every quadrant saw the same sequence
+  task automatic decaying_pooled_hazards();
+    int first;
+    int ticks;
+    int top;
+    first = 2;
+    ticks = 16;
+    reset_all();
+    watchdog_ns = $realtime + ticks * 256.0 + 30000.0;
+    configure(0, 65535, 16, 3);
+    check_content = 1'b1;
+    positions_from_model = 1'b1;
+    for (int tick = first; tick < first + ticks; tick++) begin
+      wait_until_cycle(tick_reference + longint'(tick) * tick_length + tick_length / 16);
+      model.epoch = tick;
+      for (int n = 0; n < 24; n++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          int q;
+          int step;
+          int row;
+          if (tick % 2 == 0) begin
+            q = (lane + n) % 4;
+            step = n;
+            row = 72 + n % 4;
+          end else begin
+            q = n / 6;
+            step = n % 6;
+            row = 72 + lane;
+          end
+          send(lane, event_word(128 * (q >> 1) + row, 16 * (q & 1) + 8 + (step % 3 == 2 ? 1 : 0),
+                                step % 5 == 4 ? 16'h0000 : pairs_of(8'hFF, 8'h00)));
+        end
+      end
+    end
+    wait_until_cycle(tick_reference + longint'(first + ticks) * tick_length + tick_length / 4);
+    register_write(REG_HALF_LIFE, 65535);
+    model.epoch = first + ticks;
+    lanes_drain();
+    core_cycles(int'(model.settle_cycles));
+    // frames gathered before the last decay must pass before the threshold comes down
+    wait_frames(3);
+    model.gather();
+    model.compute_saliency();
+    top = model.saliency[9][8];
+    for (int q = 1; q < 4; q++) begin
+      if (model.saliency[16 * (q >> 1) + 9][16 * (q & 1) + 8] != top) begin
+        fail($sformatf("the model's saliency of the pair in quadrant %0d is %0d, the stimulus was made for %0d", q,
+                       model.saliency[16 * (q >> 1) + 9][16 * (q & 1) + 8], top));
+      end
+    end
+    $display("decaying pairs: counts %0d and %0d, saliency %0d", model.map[9][8], model.map[9][9], top);
+    probe_threshold(top + 1, 0);
+    probe_threshold(top, 4);
+  endtask
+
+  // four lanes on one cell pair for longer than a frame, quadrant after quadrant, so that one
+  // regfile word is updated nearly every cycle and its export meets the updates; every event
+  // counts 8, so the four even cells tie and win at their saliency and not one above it
+  task automatic pooled_hazards();
+    int blocks;
+    int even_count;
+    int odd_count;
+    int top;
+    blocks = 32;
+    even_count = 8 * 4 * 4 * blocks;
+    odd_count = 8 * 4 * 2 * blocks;
+    for (int q = 0; q < 4; q++) begin
+      for (int n = 0; n < 8 * blocks; n++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (n % 8 < 6) begin
+            send(lane, event_word(128 * (q >> 1) + 72 + lane, 16 * (q & 1) + 8 + (n % 3 == 2 ? 1 : 0),
+                                  pairs_of(8'hFF, 8'h00)));
+          end else begin
+            send_idle(lane, 1);
+          end
+        end
+      end
+    end
+    lanes_drain();
+    core_cycles(int'(model.settle_cycles));
+    model.gather();
+    model.compute_saliency();
+    top = model.saliency[9][8];
+    for (int q = 0; q < 4; q++) begin
+      int y;
+      int x;
+      y = 16 * (q >> 1) + 9;
+      x = 16 * (q & 1) + 8;
+      if (model.map[y][x] != even_count || model.map[y][x + 1] != odd_count || model.saliency[y][x] != top) begin
+        fail($sformatf("the model holds %0d and %0d in cells (%0d,%0d) and (%0d,%0d), saliency %0d; the stimulus was made for %0d and %0d, saliency %0d",
+                       model.map[y][x], model.map[y][x + 1], y, x, y, x + 1, model.saliency[y][x],
+                       even_count, odd_count, top));
+      end
+    end
+    probe_threshold(top + 1, 0);
+    probe_threshold(top, 4);
+    for (int k = 0; k < 4; k++) begin
+      if (model.winner_y[k] != 16 * (k >> 1) + 9 || model.winner_x[k] != 16 * (k & 1) + 8) begin
+        fail($sformatf("the model's winner %0d is (%0d,%0d), the stimulus was made for the cell pairs", k,
+                       model.winner_y[k], model.winner_x[k]));
+      end
+    end
+  endtask
+
+  // a new threshold, then the frames settle on the model's winners
+  task automatic probe_threshold(int threshold, int expected_winners);
+    settled_window = '{default: 1'b0};
+    register_write(REG_SAL_THRESHOLD, threshold);
+    wait_frames(3);
+    model.frame();
+    if (model.winners != expected_winners) begin
+      fail($sformatf("the model picks %0d winners at threshold %0d, the stimulus was made for %0d", model.winners,
+                     threshold, expected_winners));
+    end
+    model_frame_from = frame_index + 2;
+    settled_window = '{default: 1'b1};
+    wait_frames(3);
+    check_positions_now();
   endtask
 
   // one cell past the 16-bit count: it wins at the highest threshold only if both its count and
@@ -1427,6 +1733,70 @@ module lamprey_tb;
     settled_window[0] = 1'b0;
     settle_and_predict(1);
     check_positions_now();
+    checker_drain();
+    epoch_carry();
+  endtask
+
+  // the epoch passes 1024 with live cells and is then frozen: a decay across the carry must keep
+  // the four cells and their windows, so that a weak cell made after the carry never wins
+  task automatic epoch_carry();
+    int carry;
+    int targets [4];
+    bit [31:0] position;
+    carry = 1024;
+    reset_all();
+    watchdog_ns = $realtime + (carry + 40) * 256.0 + 20000.0;
+    configure(0, 2, 16, 3);
+    check_content = 1'b1;
+    read_positions = 1'b0;
+    positions_from_model = 1'b1;
+
+    // quiet ticks; the model's time must not fall a wrap behind
+    for (int tick = 64; tick < carry - 12; tick += 64) begin
+      wait_until_cycle(tick_reference + longint'(tick) * tick_length);
+      model.advance(tick);
+    end
+    wait_until_cycle(tick_reference + longint'(carry - 12) * tick_length);
+    model.advance(carry - 12);
+
+    // nine ticks of events on one cell of each quadrant, one lane a row, ending three ticks
+    // before the carry
+    settled_window = '{default: 1'b0};
+    positions_from_model = 1'b0;
+    read_positions = 1'b1;
+    for (int n = 0; n < 9 * tick_length / 4; n++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        int q;
+        q = (lane + n) % 4;
+        send(lane, event_word(128 * (q >> 1) + 40 + lane, 16 * (q & 1) + 6, pairs_of(8'hFF, 8'h00)));
+      end
+    end
+    lanes_drain();
+
+    // the epoch stops a tick or two after the carry
+    wait_until_cycle(tick_reference + longint'(carry + 1) * tick_length);
+    register_write(REG_HALF_LIFE, 65535);
+    send(0, event_word(100, 12, pairs_of(8'h03, 8'h00)));
+    lanes_drain();
+    wait_frames(4);
+    checker_drain();
+    for (int q = 0; q < 4; q++) begin
+      targets[q] = {8'(16 * ((16 * (q & 1) + 6 - 2) >> 1)), 8'(8 * (16 * (q >> 1) + 5 - 2))};
+    end
+    for (int k = 0; k < 4; k++) begin
+      bit found;
+      register_read(REG_WIN_POS + k, position);
+      found = 1'b0;
+      foreach (targets[q]) begin
+        if (position == targets[q]) begin
+          found = 1'b1;
+          targets[q] = -1;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("WIN_POS_%0d is 0x%08h after the epoch carry, not the window of one of the four cells", k, position));
+      end
+    end
   endtask
 
   // drop counters: exact counts with the dispatcher held by BIST mode, then an overloaded quadrant
