@@ -49,7 +49,8 @@
       "+test=map",
       "+test=reset",
       "+test=bist",
-      "+test=scrub"
+      "+test=scrub",
+      "+test=shift"
     ]
   },
   "spec": "doc/plan.rst",

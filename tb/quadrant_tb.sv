@@ -18,6 +18,8 @@ module quadrant_tb;
   localparam int UNKNOWN_EDGE = -1000;
   localparam int LOAD_CYCLES = 21000;
   localparam int LOAD_READOUT_GAP = 400;
+  localparam int SHIFT_CYCLES = 2000;
+  localparam int CHAIN_LIMIT = 1200;
 
   typedef struct {
     int row;
@@ -193,6 +195,7 @@ module quadrant_tb;
   longint readout_cycles = 0;
   int bist_served = 0;
   int intended_mismatches = 0;
+  int edges_after_shift = 1000;
 
   // reporting
   function automatic void note(string text);
@@ -348,10 +351,16 @@ module quadrant_tb;
   // Outputs seen at this edge were registered by the quadrant two edges earlier. edge_state is n at the n-th
   // edge after release and 1 - n at the n-th edge in reset. The quadrant registers rst_n like any other input,
   // so its outputs may still change at the first edge in reset.
+  // Outputs registered at a shifting edge carry chain data, and those registered at the edge after it come from
+  // the quadrant's own reset register, which the shift left at random. Neither is judged, so nothing is read up
+  // to the third edge after scan_en falls.
   function automatic void take_outputs();
     int produced;
     int event_number;
     produced = edge_state[2];
+    if (edges_after_shift <= 3) begin
+      return;
+    end
 
     if (credit_q) begin
       if (produced < 0 && produced != UNKNOWN_EDGE) begin
@@ -478,6 +487,11 @@ module quadrant_tb;
       edge_state[0] = edge_state[0] > 0 || edge_state[0] == UNKNOWN_EDGE ? 0 : edge_state[0] - 1;
     end else if (edge_state[0] != UNKNOWN_EDGE) begin
       edge_state[0] = edge_state[0] > 0 ? edge_state[0] + 1 : 1;
+    end
+    if (scan_en) begin
+      edges_after_shift = 0;
+    end else if (edges_after_shift < 1000) begin
+      edges_after_shift++;
     end
 
     if (cycle > watchdog_cycles) begin
@@ -1452,6 +1466,45 @@ module quadrant_tb;
       check_all($sformatf("bank %0d under load", bank));
     endtask
 
+    // Scan shift in reset with new data every cycle, then a reset into functional mode. On the final netlist
+    // the shift writes the SRAMs at random, which the clear after reset must remove. scan_out is tied to 0 in
+    // RTL, so its check can only fail on a netlist in a four-state simulator.
+    task run_shift();
+      real start_ns;
+      real end_ns;
+      watchdog_cycles = 8000;
+      hold_reset = 1'b1;
+      set_config(8, 3);
+      test_mode = 1'b1;
+      scan_en = 1'b1;
+      scan_in = 8'(random_below(256));
+      @(posedge clk);
+      start_ns = $realtime;
+      for (int shifted = 1; shifted < SHIFT_CYCLES; shifted++) begin
+        @(negedge clk);
+        if (shifted >= CHAIN_LIMIT) begin
+          checks++;
+          if ($isunknown(scan_out)) begin
+            fail($sformatf("scan_out unknown after %0d shifts: %b", shifted, scan_out));
+          end
+        end
+        scan_in = 8'(random_below(256));
+        @(posedge clk);
+      end
+      end_ns = $realtime;
+      @(negedge clk);
+      scan_en = 1'b0;
+      test_mode = 1'b0;
+      scan_in = '0;
+      $display("FIGURE shift_start_ns %0.1f", start_ns);
+      $display("FIGURE shift_end_ns %0.1f", end_ns);
+      note($sformatf("%0d shift cycles with reset held", SHIFT_CYCLES));
+
+      start_run(8000);
+      stream(ROTATING, 300);
+      check_all("after the shift and a reset");
+    endtask
+
   endclass
 
   initial begin
@@ -1473,6 +1526,7 @@ module quadrant_tb;
       "reset": runs.run_reset();
       "bist": runs.run_bist();
       "scrub": runs.run_scrub();
+      "shift": runs.run_shift();
       default: abort($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
