@@ -118,9 +118,10 @@ $(BUILD)/lamprey/bumps_VDD.vsrc: $(BUILD)/lamprey/floorplan.odb scripts/bump_sou
 # hand-off views of both levels: gds, abstract, timing views, netlist, parasitics and the mode constraints
 HANDOFF := $(BUILD)/handoff
 CORNERS := slow typical fast
+MODES := func bist capture shift
 handoff_files = $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v \
   $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
-  $(patsubst constraints/$(1)/%,$(HANDOFF)/$(1)/%,$(filter-out %/layout.sdc,$(wildcard constraints/$(1)/*.sdc)))
+  $(foreach mode,$(MODES),$(HANDOFF)/$(1)/$(mode).sdc)
 
 handoff:
 	@$(MAKE) --no-print-directory signoff-layout
@@ -137,8 +138,32 @@ $(HANDOFF)/%.lib: $$(BUILD)/$$(firstword $$(subst /, ,$$*))/views/$$(notdir $$*)
 	@mkdir -p $(dir $@) && cp $< $@
 $(HANDOFF)/%.spef: $$(BUILD)/$$(firstword $$(subst /, ,$$*))/final_$$(lastword $$(subst _, ,$$*)).spef
 	@mkdir -p $(dir $@) && cp $< $@
-$(HANDOFF)/%.sdc: constraints/%.sdc
-	@mkdir -p $(dir $@) && cp $< $@
+
+# mode constraints
+# Integration lacks the sign-off command's helper that the constraints source, so each mode is read on
+# the routed level at the slow corner and written out again, with the port budgets' reference registers
+# named. A written file is kept only when, read alone in a session of its own, it gives the worst slacks
+# that the mode's own constraints give in another.
+HANDOFF_CHECKS = $(CHECKS)/handoff_sdc
+handoff_level = $(firstword $(subst /, ,$(1)))
+handoff_views = $(filter %.lib,$($(call handoff_level,$(1))_VIEWS))
+handoff_check = $(HANDOFF_CHECKS)/$(subst /,_,$(1))
+handoff_run = $(call pnr_env,$(call handoff_level,$(1))) MODE=$(notdir $(1)) CHECK_ROLE=$(3) \
+  HANDOFF_SDC=$(HANDOFF)/$(1).sdc.new HANDOFF_SLACK=$(call handoff_check,$(1)).slack \
+  HANDOFF_REPORT=$(call handoff_check,$(1)).txt $(PNR) -exit $(2) > $(call handoff_check,$(1))_$(3).log 2>&1 \
+  || { tail -25 $(call handoff_check,$(1))_$(3).log; exit 1; }
+
+$(HANDOFF)/%.sdc: $$(BUILD)/$$(call handoff_level,$$*)/final.odb $$(call handoff_views,$$*) \
+  constraints/%.sdc $$(wildcard constraints/$$(call handoff_level,$$*)/*.sdc) flow/lib.tcl \
+  flow/$$(call handoff_level,$$*)/setup.tcl flow/stages/handoff_sdc.tcl scripts/check_handoff_sdc.tcl
+	@mkdir -p $(dir $@) $(HANDOFF_CHECKS)
+	@rm -f $(call handoff_check,$*).slack $(call handoff_check,$*).txt
+	@echo "$(call handoff_level,$*): handoff $(notdir $*).sdc"
+	@$(call handoff_run,$*,flow/stages/handoff_sdc.tcl,write)
+	@$(call handoff_run,$*,scripts/check_handoff_sdc.tcl,own)
+	@$(call handoff_run,$*,scripts/check_handoff_sdc.tcl,written)
+	@cat $(call handoff_check,$*).txt
+	@mv $@.new $@
 
 # pictures of the routed levels for the documents; laypnr draws none, so openroad does
 OPENROAD ?= openroad
