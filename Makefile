@@ -229,10 +229,30 @@ own-checks:
 	echo "$$passed passed, $$failed failed" | tee $(CHECKS)/summary; \
 	[ $$failed -eq 0 ]
 
-# whole sign-off: both levels to GDS, the sign-off command at each level, partition first, then the
-# project's own checks
+# whole sign-off: both levels to GDS, the sign-off command at each level, partition first, then the shift
+# power configuration of each, then the project's own checks. The top finds the partition's whole run
+# under the partition's name. Every step runs even when one before it fails, and the summary names each.
+SIGNOFF_CORES ?= 8
+SIGNOFF := $(BUILD)/signoff
+signoff_steps := quadrant quadrant_shift lamprey lamprey_shift
+
 .PHONY: signoff
 signoff: signoff-layout
-	signoff run signoff/quadrant.toml -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/quadrant
-	signoff run signoff/lamprey.toml -D build=$(BUILD) -j 4 --out $(BUILD)/signoff/lamprey
-	$(MAKE) --no-print-directory own-checks
+	@mkdir -p $(SIGNOFF)
+	@passed=0; failed=0; \
+	for step in $(signoff_steps); do \
+	  level=$${step%_shift}; options=; \
+	  [ $$step != $$level ] && options='-D workload=shift --only power,ir'; \
+	  start=$$(date +%s); \
+	  if signoff run signoff/$$level.toml -D build=$(BUILD) $$options -j $(SIGNOFF_CORES) \
+	      --out $(SIGNOFF)/$$step > $(SIGNOFF)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); verdict=PASS; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAIL; \
+	  fi; \
+	  echo "$$verdict signoff $$step ($$(($$(date +%s) - start)) s, $(SIGNOFF)/$$step.log)"; \
+	  grep '^SIGNOFF ' $(SIGNOFF)/$$step.log | sed 's/^/  /'; \
+	done; \
+	if $(MAKE) --no-print-directory own-checks; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "$$passed passed, $$failed failed" | tee $(SIGNOFF)/summary; \
+	[ $$failed -eq 0 ]

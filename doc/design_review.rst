@@ -19,9 +19,12 @@ R1   A single-port bank with a read-to-write      high     Per-bank arbiter with
      a bank fed every second cycle leaves no slot          bounded wait                                 (``events_per_kcycle``)
      for a readout or the scrub
 R2   A scan flop as the phase counter sticks in   high     Counter and gate enables are non-scan on     ``lamprey_tb`` run ``shift`` (``scan_clk``
-     shift and stops the staggered phases; a gate          ungated ``clk_core``, reset to phase 0,      pulses once every 4 ns); the floorplan
-     test-enable tied to ``scan_en`` opens every           gate test-enable pins tied low               checker's chain count (non-scan cells stay
-     phase at once                                                                                      off the chains)
+     shift and stops the staggered phases; a gate          ungated ``clk_core``, reset to phase 0,      pulses once every 4 ns); the scan shift
+     test-enable tied to ``scan_en`` opens every           gate test-enable pins tied low               simulation of the final netlist (each
+     phase at once                                                                                      ``phaseq_clk`` once every 4 ns, q ns after
+                                                                                                        phase 0); the floorplan checker's chain
+                                                                                                        count (non-scan cells stay off the
+                                                                                                        chains)
 R3   A filter that reads the neighbouring word    high     Neighbours only inside the 16-pixel word;    ``quadrant_tb`` run ``edges`` against the
      needs a third bank access per event, and              stated as a limitation                       reference model
      columns 127 and 128 lie in two partitions
@@ -43,9 +46,9 @@ R8   SRAM contents survive a reset or BIST: old   medium   Each level clears eve
 R9   Case analysis on ``test_mode`` in the flow   medium   The flow SDC leaves ``test_mode``,           CI flow check (unconstrained endpoints);
      holds each clock-gate enable at 1, and the            ``scan_en`` and ``mbist_mode`` free; only    ``signoff run --early`` at both levels
      timer then times no register                          the sign-off modes hold them
-R10  One source point per bump gives 2.7% drop    medium   Shares of 0.4% for the partition and 2.0%    sign-off check ``ir`` at each level, at
-     at the top, above a 1.8% share                        for the top at the burst's power; bumps      the burst's power (the shift power
-                                                           modelled over their pads                     configuration is not set up yet)
+R10  One source point per bump gives 2.7% drop    medium   Shares of 0.4% for the partition and 2.0%    sign-off check ``ir`` at each level, in
+     at the top, above a 1.8% share                        for the top at the burst's power; bumps      the functional and in the shift power
+                                                           modelled over their pads                     configuration
 ==== ============================================ ======== ============================================ ==========================================
 
 Second review

@@ -395,6 +395,12 @@ The limit of 3% at 1.25 times the burst's power is 2.4% at the burst's power, be
 in current. The quadrant takes 0.4%, from its M6 pins to its cells, and the top 2.0%, from the bumps to the
 quadrant pins and its own cells. The same shares hold at shift power.
 
+Each level's sign-off configuration measures power and drop on two workloads, chosen by its ``workload``
+variable. The functional one is the bench's ``workload`` run, with every SRAM at its full estimate. The
+shift one is the bench's ``shift`` run from its first to its last shift clock, with random data through
+every chain on the staggered phases and each SRAM at 0.05 mW. At the top each partition instance counts
+with the power of the partition's own run on the same workload.
+
 Scan chains
 ~~~~~~~~~~~
 

@@ -1,8 +1,10 @@
-include = "signoff/quadrant.limits.toml"
+include = ["signoff/quadrant.limits.toml", "signoff/quadrant_$workload.toml"]
 design = "designs/quadrant.json"
 
 [vars]
 build = "build"
+# power workload: func, or shift for the second power configuration
+workload = "func"
 
 [files]
 synth = "$build/quadrant/synth/netlist.v"
@@ -61,6 +63,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
-
-[power]
-macro_mw = { fakeram_256x128 = 2.0, fakeregfile_128x64 = 0.9 }
