@@ -1,12 +1,13 @@
 ci_dir = $(BUILD)/ci
 
-# mutants are drawn once the benches pass, so they can be switched off while a bench is being written
+# mutants are drawn once the benches pass, so they can be switched off while a bench is being written.
+# Coverage is judged from RTL freeze on.
 CI_MUTANTS ?= 1
 CI_SIGNOFF_CORES ?= 5
 CI_JOBS ?= 4
 
 comma := ,
-ci_function := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+ci_function := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 ci_steps := lock quadrant-function lamprey-function quadrant-flow quadrant-equivalence \
   quadrant-early quadrant-floorplan lamprey-synthesis lamprey-early
