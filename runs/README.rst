@@ -6,7 +6,9 @@ One row for each run that reached a stage and decided something. Slack is at the
 tree and propagated clocks on extracted parasitics after routing, where hold is the worst of every
 mode at SS, TT and FF. Overflow and DRC counts come from global and detailed routing, so they are empty before routing.
 Area is the standard-cell area of the level without macros, after the stage. Each run names the
-commit it was made from. An empty field was not recorded.
+commit it was made from. An empty field was not recorded. Run 5 judged the layouts of run 4 with the
+whole sign-off command. Run 4's slacks come from the flow's own report, which put the top's setup 11 ps
+and its hold 2 ps below sign-off's.
 
 === ========== ======== ================ ======== ======== ====== ======== ===== ============ ==========================
 run level      commit   stage reached    WNS (ps) TNS (ps) hold   overflow DRC   area (um2)   record
@@ -19,4 +21,6 @@ run level      commit   stage reached    WNS (ps) TNS (ps) hold   overflow DRC  
 3   quadrant   7490bc6  placement        \+69     0                              2,677        first_placement
 4   quadrant   5831117  route, GDS       \+93     0        \+9    0        0     2,749        first_route
 4   lamprey    5831117  route, GDS       \+85     0        \+6    0        0     3,764        first_route
+5   quadrant   c615d15  whole sign-off   \+93     0        \+9    0        0                  first_signoff
+5   lamprey    eafb515  whole sign-off   \+96     0        \+7.9  0        0                  first_signoff
 === ========== ======== ================ ======== ======== ====== ======== ===== ============ ==========================

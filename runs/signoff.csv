@@ -1,0 +1,34 @@
+name,figure,value
+lamprey,bench_burst_end_ns,12057
+lamprey,bench_burst_start_ns,2059
+lamprey,bench_events_per_us,1000
+lamprey,bench_shift_end_ns,6080
+lamprey,bench_shift_start_ns,81
+lamprey,cell_area_um2,3800.04
+lamprey,core_area_um2,20202.5
+lamprey,die_area_um2,68124.8
+lamprey,excepted_endpoints,5736
+lamprey,exceptions,25
+lamprey,hold_slack_ns,0.007915
+lamprey,max_delays_ns,1
+lamprey,period_ns,1
+lamprey,power_mw,157.742
+lamprey,setup_slack_ns,0.096259
+lamprey,synth_cells,15466
+lamprey,timed_endpoints,43348
+lamprey,wire_length_um,258739
+quadrant,bench_events_per_kcycle,1000
+quadrant,bench_shift_end_ns,2003.5
+quadrant,bench_shift_start_ns,4.5
+quadrant,cell_area_um2,2748.56
+quadrant,core_area_um2,10771.9
+quadrant,die_area_um2,11220.8
+quadrant,excepted_endpoints,0
+quadrant,exceptions,12
+quadrant,hold_slack_ns,0.009253
+quadrant,period_ns,1
+quadrant,power_mw,33.5117
+quadrant,setup_slack_ns,0.093241
+quadrant,synth_cells,15831
+quadrant,timed_endpoints,31409
+quadrant,wire_length_um,174030
