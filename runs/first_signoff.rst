@@ -60,4 +60,6 @@ DRC markers judged              0                  0
 =============================== ================== ==================
 
 The deck ran on a sample of windows that the command draws (36 of the partition's 121, 141 of 704 of the
-top's), so DRC is clean on those windows, not on the whole die.
+top's), so DRC is clean on those windows, not on the whole die. Two more draws at each level, with
+``--only drc --seed 2`` and ``--seed 3`` on the same layouts, found no judged marker either. How far
+the draws overlap is not known.
