@@ -6,7 +6,9 @@ partition first, in every mode at the slow, typical and fast corners. The layout
 the commits named below every stage's input digest still equals the one it was built from. The console
 output of the runs that stand, as ``make signoff`` runs them, is kept beside this record
 (``signoff_quadrant.log``, ``signoff_lamprey.log``, ``signoff_quadrant_shift.log`` and
-``signoff_lamprey_shift.log``, written by the sign-off command with its timing lines left out).
+``signoff_lamprey_shift.log``, written by the sign-off command with its timing lines left out). The
+partition's run wrote into ``build/signoff/quadrant_new``, which was then renamed to
+``build/signoff/quadrant``, where the top's run looks for it.
 
 First runs
 ----------
