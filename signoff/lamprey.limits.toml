@@ -58,3 +58,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_events_per_us"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 68800

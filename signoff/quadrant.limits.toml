@@ -26,3 +26,7 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_events_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 11400
