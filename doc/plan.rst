@@ -375,18 +375,32 @@ under 20,000 cycles.
 Floorplan
 ~~~~~~~~~
 
-A quadrant holds about 24,000 cells of 0.16 um2 (3,840 um2) and 5,899 um2 of macros (four banks of 16.72 x
-84 um and a regfile of 8.36 x 33.6 um). At 56% utilization of the area outside the macros its core is
-about 12,700 um2, close to 113 x 113 um. The four banks stand upright along the north edge in two facing
-pairs, and each pair's merge and forwarding logic fills the channel between them. The regfile, the event
-input, the map export and the decay lanes lie in the south band next to the pins, which are on the south
-edge.
+The requirements plan a quadrant of about 24,000 cells and 5,000 flops. The design is smaller, because
+``DECAY_LANES`` at its maximum of 16 adds little logic, and neither padding nor a cut in function would be
+right. At RTL freeze a quadrant synthesizes to 15,831 cells with 3,524 flops and places to 18,333 cells. Its
+routed cells, taps included, cover 2,791 um2, beside 5,899 um2 of macros (four banks of 16.72 x 84 um and a
+regfile of 8.36 x 33.6 um). The four banks stand upright along the north edge in two facing pairs, and each
+pair's merge and forwarding logic fills the channel between them. The regfile, the event input, the map
+export and the decay lanes lie in the south band next to the pins, which are on the south edge.
+
+The floorplan scripts size the core from the synthesized area, the scan flops' growth, a repair allowance of
+5% and the taps, at 56% utilization of the area outside the macros, and add a 2.16 um band at its north and
+south edges. That gives a quadrant of 103.9 x 108.0 um (11,221 um2) with a core of 10,772 um2, where the
+routed cells fill 57.3% of the area outside the macros. The outline that 56% gives on the routed cell area is 2,791 / 0.56 +
+5,899 = 10,883 um2 of core and about 11,340 um2 with the band, so the goal for the quadrant's die is at most
+11,400 um2.
 
 The top's SRAMs keep the orientation of their layout (R0, R180, MX or MY), because fins and gates run one
-way over the whole die. The upright window buffer is 84 um high, so the strip is 96 um high, 84 um of
-macro and 6 um of halo on each side. The die is then about 236 um wide (two quadrants of 113 um and a 10 um
-channel) and 322 um high (two rows of 113 um and the strip). The sizes are derived again in the floorplan
+way over the whole die. The upright window buffer is 84 um high, so the strip between the two rows of
+quadrants is 97.2 um high, 84 um of macro, 6 um of halo on each side and the rest to the row grid. The die is
+217.5 um wide (two quadrants and a 9.72 um channel) and 313.2 um high (two quadrants and the strip), 68,125
+um2. The top's own logic synthesizes to 15,466 cells with 4,997 flops and places to 25,267 cells. With
+quadrants at the 56% outline, each side grows by about 0.5%, which makes a die of about 218.5 x 314.3 um, or
+68,680 um2, and the goal for the top's die is at most 68,800 um2. The sizes are derived again in the floorplan
 scripts from the synthesized area and the macro views.
+
+The figures above are those of the routed layouts that the whole sign-off at RTL freeze read, from the flow
+at commit 5831117.
 
 IR drop
 ~~~~~~~
@@ -404,6 +418,7 @@ with the power of the partition's own run on the same workload.
 Scan chains
 ~~~~~~~~~~~
 
-A quadrant of about 24,000 cells has about 5,000 flops, so its eight chains are about 625 flops long. The
-top's own flops form four chains of equal length. A top chain through a quadrant is that quadrant chain
-plus two retiming registers.
+The requirements' quadrant of about 24,000 cells would have had about 5,000 flops and eight chains of
+about 625. The quadrant's 3,524 scan flops form eight chains of 440 and 441 flops. The top's own scan flops
+form four chains of 1,228. A top chain through a quadrant is that quadrant's chain plus two retiming
+registers, 442 or 443 shift cycles, and one more through quadrant 0 for its lockup latch.
