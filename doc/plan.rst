@@ -410,10 +410,12 @@ in current. The quadrant takes 0.4%, from its M6 pins to its cells, and the top 
 quadrant pins and its own cells. The same shares hold at shift power.
 
 Each level's sign-off configuration measures power and drop on two workloads, chosen by its ``workload``
-variable. The functional one is the bench's ``workload`` run, with every SRAM at its full estimate. The
-shift one is the bench's ``shift`` run from its first to its last shift clock, with random data through
-every chain on the staggered phases and each SRAM at 0.05 mW. At the top each partition instance counts
-with the power of the partition's own run on the same workload.
+variable. The functional one is the bench's ``workload`` run. Each SRAM counts with the internal power of its
+Liberty view at the run's activity and, on top of that, with the requirements' estimate for it (2.0 mW for a
+256x128 macro, 1.2 mW for a 256x64 and 0.9 mW for the regfile), so its share is counted twice over and the
+SRAM part of the total is an estimate on the high side. The shift one is the bench's ``shift`` run from its first to its last shift clock, with random data through
+every chain on the staggered phases and each SRAM at its estimate of 0.05 mW. At the top each partition
+instance counts with the power of the partition's own run on the same workload.
 
 Scan chains
 ~~~~~~~~~~~
@@ -421,4 +423,5 @@ Scan chains
 The requirements' quadrant of about 24,000 cells would have had about 5,000 flops and eight chains of
 about 625. The quadrant's 3,524 scan flops form eight chains of 440 and 441 flops. The top's own scan flops
 form four chains of 1,228. A top chain through a quadrant is that quadrant's chain plus two retiming
-registers, 442 or 443 shift cycles, and one more through quadrant 0 for its lockup latch.
+registers. The scan shift simulation of the final netlist needs 441 or 442 shift cycles for a chain through
+quadrants 1 to 3, and one more, 442 or 443, through quadrant 0 for its lockup latch.
