@@ -45,8 +45,8 @@ include tools/sim.mk
 .PHONY: synth-quadrant floorplan-quadrant place-quadrant views-quadrant quadrant-placed
 .PHONY: check-flow-quadrant check-floorplan-quadrant check-quadrant equivalence-quadrant ci-flow
 .PHONY: synth-lamprey floorplan-lamprey place-lamprey check-lamprey lamprey-placed
-.PHONY: cts-quadrant route-quadrant final-quadrant gds-quadrant
-.PHONY: cts-lamprey route-lamprey final-lamprey gds-lamprey views-lamprey
+.PHONY: cts-quadrant route-quadrant eco-quadrant final-quadrant gds-quadrant
+.PHONY: cts-lamprey route-lamprey eco-lamprey final-lamprey gds-lamprey views-lamprey
 .PHONY: handoff pictures signoff-layout power-sources
 
 synth-quadrant: $(BUILD)/quadrant/synth/netlist.v
@@ -61,6 +61,7 @@ equivalence-quadrant: $(BUILD)/quadrant/eqcheck/pass.txt
 ci-flow: check-quadrant
 cts-quadrant: $(BUILD)/quadrant/cts.odb
 route-quadrant: $(BUILD)/quadrant/routed.odb
+eco-quadrant: $(BUILD)/quadrant/eco.odb
 final-quadrant: $(BUILD)/quadrant/final.odb
 gds-quadrant: $(BUILD)/quadrant/final.gds
 
@@ -78,13 +79,14 @@ lamprey_lamprey-placed := $(lamprey_check-lamprey)
 
 # from the clock tree on, the top is built against the routed partition's views, so the
 # partition is finished first and the top synthesized again against its final views
-cts-lamprey route-lamprey final-lamprey gds-lamprey views-lamprey:
+cts-lamprey route-lamprey eco-lamprey final-lamprey gds-lamprey views-lamprey:
 	@$(MAKE) --no-print-directory gds-quadrant
 	@$(MAKE) --no-print-directory views-quadrant
 	@$(MAKE) --no-print-directory $(lamprey_$@)
 
 lamprey_cts-lamprey := $(BUILD)/lamprey/cts.odb
 lamprey_route-lamprey := $(BUILD)/lamprey/routed.odb
+lamprey_eco-lamprey := $(BUILD)/lamprey/eco.odb
 lamprey_final-lamprey := $(BUILD)/lamprey/final.odb
 lamprey_gds-lamprey := $(BUILD)/lamprey/final.gds
 lamprey_views-lamprey := $(BUILD)/lamprey/views/lamprey.lef

@@ -1,6 +1,6 @@
 source flow/lib.tcl
 set ::clock_tree_built 1
-load_stage routed {SS FF}
+load_stage eco {SS FF}
 set_propagated_clock [all_clocks]
 
 filler_placement $fill_cells
