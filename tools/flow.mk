@@ -12,7 +12,7 @@ SDC_DIR := /opt/signoff
   $(BUILD)/%/placed.stamp $(BUILD)/%/placed.odb $(BUILD)/%/cts.stamp $(BUILD)/%/cts.odb \
   $(BUILD)/%/hold_shift.stamp $(BUILD)/%/hold_shift.odb $(BUILD)/%/hold_capture.stamp $(BUILD)/%/hold_capture.odb \
   $(BUILD)/%/global_route.stamp $(BUILD)/%/global_route.odb $(BUILD)/%/routed.stamp $(BUILD)/%/routed.odb \
-  $(BUILD)/%/final.stamp $(BUILD)/%/final.odb $(BUILD)/%/gds.stamp $(BUILD)/%/final.gds
+  $(BUILD)/%/eco.stamp $(BUILD)/%/eco.odb $(BUILD)/%/final.stamp $(BUILD)/%/final.odb $(BUILD)/%/gds.stamp $(BUILD)/%/final.gds
 FORCE:
 
 macro_lefs = $(foreach macro,$($(1)_MACROS),$(or $(MACRO_LEF_$(macro)),$(LEF_DIR)/$(macro).lef)) \
@@ -90,7 +90,7 @@ $(BUILD)/%/placed.stamp: $(BUILD)/%/stitch.odb FORCE
 $(BUILD)/%/placed.odb: $(BUILD)/%/placed.stamp
 	$(call run,$*,repair,$(call pnr,$*,repair))
 
-# clock tree, global route, detailed route, fill and the final database with its parasitics
+# clock tree, global route, detailed route, eco, fill and the final database with its parasitics
 $(BUILD)/%/cts.stamp: $(BUILD)/%/placed.odb FORCE
 	$(call stamp,$(BUILD)/$*/placed.def $(call flow_scripts,$*,cts) flow/$*/clock.tcl $($*_SDC) \
 	  $(call corner_libs,$*),$(call pnr_env,$*))
@@ -122,8 +122,20 @@ $(BUILD)/%/routed.stamp: $(BUILD)/%/global_route.odb FORCE
 $(BUILD)/%/routed.odb: $(BUILD)/%/routed.stamp
 	$(call run,$*,detailed_route,$(call pnr,$*,detailed_route))
 
-$(BUILD)/%/final.stamp: $(BUILD)/%/routed.odb $$($$*_SUPPLY) FORCE
-	$(call stamp,$(BUILD)/$*/routed.def $(call flow_scripts,$*,final) $($*_SDC) $($*_SUPPLY),$(call pnr_env,$*))
+# eco on the routed level
+# Its hold repair mends only the ends that miss the margin, since the layout tool otherwise pads every
+# end near the margin as well (660 buffers for two ends at the top).
+ECO_HOLD_OPTIONS := -hold_missed_only
+
+$(BUILD)/%/eco.stamp: $(BUILD)/%/routed.odb FORCE
+	$(call stamp,$(BUILD)/$*/routed.def $(call flow_scripts,$*,eco) flow/$*/eco.tcl $(wildcard constraints/$*/*.sdc) \
+	  $(call corner_libs,$*),$(call pnr_env,$*) $(ECO_HOLD_OPTIONS))
+
+$(BUILD)/%/eco.odb: $(BUILD)/%/eco.stamp
+	$(call run,$*,eco,ECO_HOLD_OPTIONS='$(ECO_HOLD_OPTIONS)' $(call pnr,$*,eco))
+
+$(BUILD)/%/final.stamp: $(BUILD)/%/eco.odb $$($$*_SUPPLY) FORCE
+	$(call stamp,$(BUILD)/$*/eco.def $(call flow_scripts,$*,final) $($*_SDC) $($*_SUPPLY),$(call pnr_env,$*))
 
 $(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
 	$(call run,$*,final,$(call pnr,$*,final))
