@@ -314,6 +314,36 @@ register       the handshake logic resets and ``reg_ack`` falls. A request in fl
                release is served normally.
 ============== ================================================================================
 
+Release
+~~~~~~~
+
+A reset pin that rises between two edges of its domain's clock is released at fixed rising edges of that
+clock, counted from the first edge after the pin rises. The table gives them for functional and BIST mode.
+
+========== ================ ============================== ================================================
+domain     synchronizer     logic runs from                seen at the ports
+========== ================ ============================== ================================================
+core       edge 2           edge 4 at the top, edge 5 in   ``mbist_done`` at edge 3,081, for a BIST start
+                            the quadrants                  taken during the clear
+sensor     edge 2           edge 3                         the lane word sampled at edge 4 is the first
+                                                           one taken
+register   edge 2           edge 3                         ``reg_ack`` at edge 6, for a request held high
+                                                           over the release
+========== ================ ============================== ================================================
+
+In the core, the top's reset register and the quadrants' ``rst_n`` registers take the synchronizer output
+at edge 3, and each quadrant registers its ``rst_n`` once more. The clock generator takes the synchronizer
+output itself and runs from edge 3. The SRAM clear follows at once. In BIST mode a start that the
+controllers have taken during that clear begins the march when the clear ends. A quadrant's clear ends at
+edge 260, the march of 2,560 accesses and the closing clear of 256 follow, and its done flag passes the
+quadrant's status register, the top's boundary register and the ``mbist_done`` register, so
+``mbist_done`` rises at edge 3,081.
+
+A lane's capture is enabled by a flag that sets at edge 3, so it takes its first word at edge 4 and words
+sampled at edges 1 to 3 are ignored. The register port takes a request that is high at edge 3. The
+core performs it within that ``clk_reg`` cycle, and the done level's two-stage synchronizer and the
+acknowledge register make ``reg_ack`` rise at edge 6.
+
 Test
 ----
 

@@ -8,10 +8,25 @@ module fakeram_256x64 (
 );
 
   logic [63:0] memory [256];
+  string path;
+
+  // stuck-at cell of the testbench's memory test, from package sram_fault in fakeram_256x128
+  initial begin
+    path = $sformatf("%m");
+  end
+
+  function automatic logic [63:0] planted(logic [63:0] word, logic [7:0] word_address);
+    logic [63:0] stored;
+    stored = word;
+    if (sram_fault::covers(path, word_address)) begin
+      stored[sram_fault::position] = sram_fault::value;
+    end
+    return stored;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
-      memory[addr_in] <= wd_in;
+      memory[addr_in] <= planted(wd_in, addr_in);
     end
     if (ce_in && !we_in) begin
       rd_out <= memory[addr_in];

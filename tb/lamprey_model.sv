@@ -21,6 +21,10 @@ package lamprey_model;
   localparam int WINDOW_BEATS = 64;
   localparam int CLEAR_CYCLES = 256;
 
+  // rising edges after a reset pin rises, as the specification's section Resets gives them
+  localparam int BIST_DONE_EDGE = 3081;
+  localparam int REG_ACK_EDGE = 6;
+
   function automatic bit register_writable(int address);
     return address >= REG_TICK_PERIOD && address <= REG_GAIN;
   endfunction

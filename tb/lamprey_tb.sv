@@ -170,49 +170,70 @@ module lamprey_tb;
   bit register_aborted;
   longint register_ack_cycle;
 
+  // register port driver: one process makes every handshake, so that the many requests of the
+  // runs stay small after the simulator inlines them
+  bit request_pending = 1'b0;
+  bit request_write;
+  int request_address;
+  bit [31:0] request_data;
+  bit [31:0] request_result;
+
+  initial begin
+    forever begin
+      int waited;
+      wait (request_pending);
+      register_aborted = 1'b0;
+      @(negedge clk_reg);
+      while (reg_ack === 1'b1) begin
+        @(negedge clk_reg);
+      end
+      reg_write = request_write;
+      reg_addr = request_address[7:0];
+      reg_wdata = request_data;
+      reg_req = 1'b1;
+      waited = 0;
+      request_result = '0;
+      forever begin
+        @(posedge clk_reg);
+        if (reg_ack === 1'b1) begin
+          request_result = reg_rdata;
+          register_ack_cycle = cycle_now();
+          if (request_write) begin
+            apply_setting(request_address, request_data);
+          end
+          break;
+        end
+        if (!rst_reg_n) begin
+          register_aborted = 1'b1;
+          break;
+        end
+        waited++;
+        if (waited > 4000) begin
+          fail($sformatf("no reg_ack for the request to 0x%02h", request_address));
+          break;
+        end
+      end
+      @(negedge clk_reg);
+      reg_req = 1'b0;
+      request_pending = 1'b0;
+    end
+  end
+
   task automatic register_access(bit write, int address, bit [31:0] data, output bit [31:0] result);
-    int waited;
     wait (!register_busy);
     register_busy = 1'b1;
-    register_aborted = 1'b0;
-    @(negedge clk_reg);
-    while (reg_ack === 1'b1) begin
-      @(negedge clk_reg);
-    end
-    reg_write = write;
-    reg_addr = address[7:0];
-    reg_wdata = data;
-    reg_req = 1'b1;
-    waited = 0;
-    result = '0;
-    forever begin
-      @(posedge clk_reg);
-      if (reg_ack === 1'b1) begin
-        result = reg_rdata;
-        register_ack_cycle = cycle_now();
-        break;
-      end
-      if (!rst_reg_n) begin
-        register_aborted = 1'b1;
-        break;
-      end
-      waited++;
-      if (waited > 4000) begin
-        fail($sformatf("no reg_ack for the request to 0x%02h", address));
-        break;
-      end
-    end
-    @(negedge clk_reg);
-    reg_req = 1'b0;
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_pending = 1'b1;
+    wait (!request_pending);
+    result = request_result;
     register_busy = 1'b0;
   endtask
 
   task automatic register_write(int address, bit [31:0] data);
     bit [31:0] ignored;
     register_access(1'b1, address, data, ignored);
-    if (!register_aborted) begin
-      apply_setting(address, data);
-    end
   endtask
 
   task automatic register_read(int address, output bit [31:0] data);
@@ -289,7 +310,43 @@ module lamprey_tb;
     bit tracked;
   } lane_entry_t;
 
-  lane_entry_t lane_queue [4][$];
+  // the queues are filled through methods of a class, which the simulator compiles once
+  // instead of inlining them at every call
+  class lane_source;
+    lane_entry_t queue [4][$];
+
+    function void send(int lane, bit [31:0] word, bit tracked = 1'b1);
+      lane_entry_t entry;
+      entry.valid = 1'b1;
+      entry.word = word;
+      entry.tracked = tracked;
+      queue[lane].push_back(entry);
+    endfunction
+
+    function void send_idle(int lane, int cycles);
+      lane_entry_t entry;
+      entry.valid = 1'b0;
+      entry.word = '0;
+      entry.tracked = 1'b0;
+      repeat (cycles) queue[lane].push_back(entry);
+    endfunction
+
+    // group events of a pattern over a block of rows and groups; one lane a row, so that the
+    // events of each time-surface word keep their order, and every other lane cycle, so that four
+    // lanes on one quadrant stay within what it takes while a readout and an export run
+    function void send_block(int row_first, int row_last, int group_first, int group_last, bit [7:0] on,
+                             bit [7:0] off, bit tracked = 1'b1);
+      for (int row = row_first; row <= row_last; row++) begin
+        for (int group = group_first; group <= group_last; group++) begin
+          send(row & 3, event_word(row, group, pairs_of(on, off)), tracked);
+          send_idle(row & 3, 1);
+        end
+      end
+    endfunction
+
+  endclass
+
+  lane_source source = new();
   longint lane_offered [4] = '{default: 0};
   bit background = 1'b0;
   bit burst = 1'b0;
@@ -328,9 +385,9 @@ module lamprey_tb;
         lane_data[lane] <= burst_word(lane, burst_index);
         void'(model.offer(burst_word(lane, burst_index), tick_at(offer_cycle + stamp_latency), offer_cycle));
         lane_offered[lane]++;
-      end else if (lane_queue[lane].size() > 0) begin
+      end else if (source.queue[lane].size() > 0) begin
         lane_entry_t entry;
-        entry = lane_queue[lane].pop_front();
+        entry = source.queue[lane].pop_front();
         lane_valid[lane] <= entry.valid;
         lane_data[lane] <= entry.word;
         if (entry.valid) begin
@@ -353,24 +410,8 @@ module lamprey_tb;
     end
   end
 
-  task automatic send(int lane, bit [31:0] word, bit tracked = 1'b1);
-    lane_entry_t entry;
-    entry.valid = 1'b1;
-    entry.word = word;
-    entry.tracked = tracked;
-    lane_queue[lane].push_back(entry);
-  endtask
-
-  task automatic send_idle(int lane, int cycles);
-    lane_entry_t entry;
-    entry.valid = 1'b0;
-    entry.word = '0;
-    entry.tracked = 1'b0;
-    repeat (cycles) lane_queue[lane].push_back(entry);
-  endtask
-
   task automatic lanes_drain();
-    while (lane_queue[0].size() + lane_queue[1].size() + lane_queue[2].size() + lane_queue[3].size() > 0) begin
+    while (source.queue[0].size() + source.queue[1].size() + source.queue[2].size() + source.queue[3].size() > 0) begin
       @(negedge clk_sensor);
     end
     @(negedge clk_sensor);
@@ -409,9 +450,11 @@ module lamprey_tb;
   bit last_last;
   bit last_user;
   int core_reset_cycles = 0;
+  longint core_edges = 0;
   longint stream_beats = 0;
 
   always @(posedge clk_core) begin
+    core_edges++;
     core_reset_cycles = rst_core_n ? 0 : core_reset_cycles + 1;
     if (!rst_core_n) begin
       beat = 0;
@@ -661,19 +704,6 @@ module lamprey_tb;
     end
   endtask
 
-  // group events of a pattern over a block of rows and groups; one lane a row, so that the
-  // events of each time-surface word keep their order, and every other lane cycle, so that four
-  // lanes on one quadrant stay within what it takes while a readout and an export run
-  task automatic send_block(int row_first, int row_last, int group_first, int group_last, bit [7:0] on,
-                            bit [7:0] off, bit tracked = 1'b1);
-    for (int row = row_first; row <= row_last; row++) begin
-      for (int group = group_first; group <= group_last; group++) begin
-        send(row & 3, event_word(row, group, pairs_of(on, off)), tracked);
-        send_idle(row & 3, 1);
-      end
-    end
-  endtask
-
   // runs
   initial begin
     model = new();
@@ -773,40 +803,40 @@ module lamprey_tb;
     case (phase)
       0: begin
         // first half of neighbours that are stale when the second half comes
-        send_block(64, 79, 26, 27, 8'hAA, 8'h00);
+        source.send_block(64, 79, 26, 27, 8'hAA, 8'h00);
         // back-to-back events alternating between the halves of one word
         for (int row = 80; row <= 95; row++) begin
           for (int i = 0; i < 4; i++) begin
-            send(row & 3, event_word(row, 12, pairs_of(8'h80 >> i, 8'h00)));
-            send(row & 3, event_word(row, 13, pairs_of(8'h01 << i, 8'h00)));
-            send_idle(row & 3, 2);
+            source.send(row & 3, event_word(row, 12, pairs_of(8'h80 >> i, 8'h00)));
+            source.send(row & 3, event_word(row, 13, pairs_of(8'h01 << i, 8'h00)));
+            source.send_idle(row & 3, 2);
           end
         end
         // blob across the four quadrants
-        send_block(120, 135, 16, 17, 8'h07, 8'h00);
+        source.send_block(120, 135, 16, 17, 8'h07, 8'h00);
         for (int round = 0; round < 4; round++) begin
           // pairs across word edges and the quadrant seam, which the filter does not see
           for (int row = 208; row <= 223; row++) begin
             foreach (edge_words[w]) begin
-              send(row & 3, event_word(row, 2 * edge_words[w] + 1, pairs_of(8'h80, 8'h00)));
-              send(row & 3, event_word(row, 2 * edge_words[w] + 2, pairs_of(8'h01, 8'h00)));
-              send_idle(row & 3, 2);
+              source.send(row & 3, event_word(row, 2 * edge_words[w] + 1, pairs_of(8'h80, 8'h00)));
+              source.send(row & 3, event_word(row, 2 * edge_words[w] + 2, pairs_of(8'h01, 8'h00)));
+              source.send_idle(row & 3, 2);
             end
           end
           // isolated pixels, opposite polarities, and off pixels beside cleared pixels
-          send_block(160, 175, 2, 3, 8'h55, 8'h00);
-          send_block(96, 111, 20, 21, 8'h55, 8'h00);
-          send_block(160, 175, 10, 11, 8'h55, 8'hAA);
-          send_block(232, 247, 28, 29, 8'hAA, 8'h55);
-          send_block(64, 79, 2, 3, 8'h00, 8'h55);
-          send_block(32, 47, 20, 21, 8'h00, 8'hAA);
+          source.send_block(160, 175, 2, 3, 8'h55, 8'h00);
+          source.send_block(96, 111, 20, 21, 8'h55, 8'h00);
+          source.send_block(160, 175, 10, 11, 8'h55, 8'hAA);
+          source.send_block(232, 247, 28, 29, 8'hAA, 8'h55);
+          source.send_block(64, 79, 2, 3, 8'h00, 8'h55);
+          source.send_block(32, 47, 20, 21, 8'h00, 8'hAA);
         end
         // first half of neighbours that count within the filter window
-        send_block(192, 207, 24, 25, 8'hAA, 8'h00);
+        source.send_block(192, 207, 24, 25, 8'hAA, 8'h00);
       end
-      1: send_block(192, 207, 24, 25, 8'h55, 8'h00);
-      2: send_block(64, 79, 26, 27, 8'h55, 8'h00);
-      3: send_block(224, 239, 8, 9, 8'hFF, 8'h00);
+      1: source.send_block(192, 207, 24, 25, 8'h55, 8'h00);
+      2: source.send_block(64, 79, 26, 27, 8'h55, 8'h00);
+      3: source.send_block(224, 239, 8, 9, 8'hFF, 8'h00);
       default: ;
     endcase
   endtask
@@ -899,7 +929,7 @@ module lamprey_tb;
     // some drops first: every lane on one bank of one quadrant
     for (int i = 0; i < 48; i++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        send(lane, event_word(64 + 4 * (i % 8), 20 + lane, pairs_of(8'h0F, 8'h00)), 1'b0);
+        source.send(lane, event_word(64 + 4 * (i % 8), 20 + lane, pairs_of(8'h0F, 8'h00)), 1'b0);
       end
     end
     lanes_drain();
@@ -910,8 +940,8 @@ module lamprey_tb;
     end
 
     // tracked words in windows 0 and 3, then background traffic
-    send_block(0, 7, 0, 3, 8'h3C, 8'h00);
-    send_block(248, 255, 28, 31, 8'h00, 8'hC3);
+    source.send_block(0, 7, 0, 3, 8'h3C, 8'h00);
+    source.send_block(248, 255, 28, 31, 8'h00, 8'hC3);
     lanes_drain();
     core_cycles(300);
     background = 1'b1;
@@ -923,8 +953,8 @@ module lamprey_tb;
     rst_sensor_n = 1'b0;
     // words in the reset's first cycles must not be taken
     for (int lane = 0; lane < 4; lane++) begin
-      send(lane, event_word(8 + lane, 0, pairs_of(8'hFF, 8'h00)), 1'b0);
-      send(lane, event_word(12 + lane, 28, pairs_of(8'hFF, 8'h00)), 1'b0);
+      source.send(lane, event_word(8 + lane, 0, pairs_of(8'hFF, 8'h00)), 1'b0);
+      source.send(lane, event_word(12 + lane, 28, pairs_of(8'hFF, 8'h00)), 1'b0);
     end
     repeat (6) @(posedge clk_sensor);
     background = 1'b0;
@@ -933,7 +963,7 @@ module lamprey_tb;
     // first three lane cycles after release are ignored, the fourth is taken
     for (int lane = 0; lane < 4; lane++) begin
       for (int cycle = 1; cycle <= 6; cycle++) begin
-        send(lane, event_word(16 + 2 * lane + (cycle - 1) / 4, (cycle - 1) % 4, pairs_of(8'hFF, 8'h00)), cycle >= 4);
+        source.send(lane, event_word(16 + 2 * lane + (cycle - 1) / 4, (cycle - 1) % 4, pairs_of(8'hFF, 8'h00)), cycle >= 4);
       end
     end
     lanes_drain();
@@ -965,8 +995,8 @@ module lamprey_tb;
     read_positions = 1'b1;
     positions_from_model = 1'b1;
 
-    send_block(0, 15, 0, 3, 8'hF0, 8'h00);
-    send_block(240, 255, 0, 1, 8'h00, 8'h0F);
+    source.send_block(0, 15, 0, 3, 8'hF0, 8'h00);
+    source.send_block(240, 255, 0, 1, 8'h00, 8'h0F);
     lanes_drain();
     background = 1'b1;
     wait_frames(1);
@@ -993,7 +1023,7 @@ module lamprey_tb;
           @(negedge clk_sensor);
           if (!rst_core_n) begin
             for (int lane = 0; lane < 4; lane++) begin
-              send(lane, event_word(100, 8 * lane, pairs_of(8'hFF, 8'h00)), 1'b0);
+              source.send(lane, event_word(100, 8 * lane, pairs_of(8'hFF, 8'h00)), 1'b0);
             end
           end
         end
@@ -1014,8 +1044,8 @@ module lamprey_tb;
 
     // a lane word in the first cycle after release is held until the clear ends, then taken
     for (int lane = 0; lane < 4; lane++) begin
-      send(lane, event_word(2 * lane, 1, pairs_of(8'h81, 8'h00)));
-      send(lane, event_word(249 + lane, 30, pairs_of(8'h00, 8'h18)));
+      source.send(lane, event_word(2 * lane, 1, pairs_of(8'h81, 8'h00)));
+      source.send(lane, event_word(249 + lane, 30, pairs_of(8'h00, 8'h18)));
     end
     register_read(REG_TICK_PERIOD, value);
     expect_equal("TICK_PERIOD after the core reset", value, register_reset(REG_TICK_PERIOD));
@@ -1043,14 +1073,15 @@ module lamprey_tb;
   task automatic run_reset_reg();
     bit [31:0] value;
     int drops [4];
+    int edges;
     watchdog_ns = 40000.0;
     reset_all();
     configure(65535, 65535, 8, 3);
     check_content = 1'b1;
     read_positions = 1'b0;
     positions_from_model = 1'b1;
-    send_block(0, 7, 224, 227, 8'hAA, 8'h00);
-    send_block(224, 231, 0, 3, 8'h33, 8'hCC);
+    source.send_block(0, 7, 224, 227, 8'hAA, 8'h00);
+    source.send_block(224, 231, 0, 3, 8'h33, 8'hCC);
     lanes_drain();
     background = 1'b1;
     wait_packets(2);
@@ -1100,6 +1131,33 @@ module lamprey_tb;
     @(negedge clk_reg);
     register_busy = 1'b0;
     register_check(REG_GAIN, 8);
+
+    // a request raised within the reset and held over the release is acknowledged at a fixed
+    // rising edge of clk_reg after rst_reg_n rises
+    wait (!register_busy);
+    register_busy = 1'b1;
+    @(posedge clk_reg);
+    #2.3;
+    rst_reg_n = 1'b0;
+    @(negedge clk_reg);
+    reg_write = 1'b0;
+    reg_addr = REG_ID;
+    reg_req = 1'b1;
+    repeat (3) @(posedge clk_reg);
+    #4.4;
+    rst_reg_n = 1'b1;
+    edges = 0;
+    while (reg_ack !== 1'b1 && edges < 40) begin
+      @(posedge clk_reg);
+      #1.0;
+      edges++;
+    end
+    expect_equal("edge of clk_reg after the register reset at which reg_ack rises", edges, REG_ACK_EDGE);
+    expect_equal("reg_rdata of the request held over the register reset", reg_rdata, ID_VALUE);
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+    wait (reg_ack === 1'b0);
+    register_busy = 1'b0;
 
     // the core and the lanes went on
     background = 1'b0;
@@ -1161,8 +1219,8 @@ module lamprey_tb;
     configure(65535, 65535, 8, 3);
     check_content = 1'b1;
     positions_from_model = 1'b1;
-    send_block(0, 31, 0, 1, 8'h0F, 8'hF0);
-    send_block(224, 255, 28, 31, 8'hF0, 8'h0F);
+    source.send_block(0, 31, 0, 1, 8'h0F, 8'hF0);
+    source.send_block(224, 255, 28, 31, 8'hF0, 8'h0F);
     lanes_drain();
     background = 1'b1;
     wait_frames(1);
@@ -1202,8 +1260,8 @@ module lamprey_tb;
         m_axis_tready = 1'b1;
       end
       begin
-        send_block(0, 31, 0, 3, 8'hFF, 8'h00);
-        send_block(224, 255, 28, 31, 8'h55, 8'hAA);
+        source.send_block(0, 31, 0, 3, 8'hFF, 8'h00);
+        source.send_block(224, 255, 28, 31, 8'h55, 8'hAA);
       end
     join
     lanes_drain();
@@ -1216,7 +1274,7 @@ module lamprey_tb;
     wait (window_index == 0 && beat == 20);
     @(negedge clk_core);
     m_axis_tready = 1'b0;
-    send_block(0, 31, 0, 3, 8'h00, 8'hFF);
+    source.send_block(0, 31, 0, 3, 8'h00, 8'hFF);
     repeat (stall_cycles) @(negedge clk_core);
     m_axis_tready = 1'b1;
     wait_frames(3);
@@ -1227,7 +1285,7 @@ module lamprey_tb;
   task automatic run_bist();
     bit [31:0] value;
     longint start_cycle;
-    watchdog_ns = 40000.0;
+    watchdog_ns = 50000.0;
     mbist_mode = 1'b1;
 
     // a start pulse within the core reset starts nothing, before or after the release
@@ -1273,6 +1331,20 @@ module lamprey_tb;
     end
     register_check(REG_BIST_STATUS, 1);
 
+    // stuck cells in every kind of memory, each kind of the top in a test of its own, so that
+    // every controller's fail bit stands for one planted cell
+    sram_fault::address = 37;
+    sram_fault::position = 29;
+    sram_fault::value = 1'b1;
+    sram_fault::targets = '{"u_window_buffer", "u_quadrant0.u_pool_map", "u_quadrant1.u_pool_map",
+                            "u_quadrant2.u_pool_map", "u_quadrant3.u_pool_map"};
+    bist_after_core_reset(32'h7F);
+    sram_fault::value = 1'b0;
+    sram_fault::targets = '{"u_map_buffer1", "u_quadrant0.g_bank[0]", "u_quadrant1.g_bank[1]",
+                            "u_quadrant2.g_bank[2]", "u_quadrant3.g_bank[3]"};
+    bist_after_core_reset(32'h7F);
+    sram_fault::targets.delete();
+
     // reset out of BIST mode: status cleared, SRAMs cleared, normal traffic
     rst_core_n = 1'b0;
     core_cycles(10);
@@ -1297,10 +1369,10 @@ module lamprey_tb;
     check_content = 1'b1;
     read_positions = 1'b1;
     positions_from_model = 1'b1;
-    send_block(0, 31, 0, 3, 8'h18, 8'h24);
-    send_block(0, 31, 28, 31, 8'hC0, 8'h03);
-    send_block(224, 255, 0, 3, 8'h01, 8'h80);
-    send_block(224, 255, 28, 31, 8'hFF, 8'h00);
+    source.send_block(0, 31, 0, 3, 8'h18, 8'h24);
+    source.send_block(0, 31, 28, 31, 8'hC0, 8'h03);
+    source.send_block(224, 255, 0, 3, 8'h01, 8'h80);
+    source.send_block(224, 255, 28, 31, 8'hFF, 8'h00);
 
     // the start input does nothing outside BIST mode
     @(posedge clk_core);
@@ -1313,6 +1385,38 @@ module lamprey_tb;
       fail("mbist_start started a BIST outside BIST mode");
     end
     expect_no_drops();
+  endtask
+
+  // a core reset in BIST mode with the start in the clear that follows it, so that mbist_done
+  // rises at a fixed rising edge of clk_core after rst_core_n rises
+  task automatic bist_after_core_reset(bit [31:0] expected_status);
+    longint release_edge;
+    @(posedge clk_core);
+    #(core_period * 0.37);
+    rst_core_n = 1'b0;
+    core_cycles(10);
+    #(core_period * 0.21);
+    rst_core_n = 1'b1;
+    release_edge = core_edges;
+    core_cycles(40);
+    #(core_period * 0.43);
+    mbist_start = 1'b1;
+    core_cycles(12);
+    mbist_start = 1'b0;
+    fork
+      begin
+        wait (mbist_done === 1'b1);
+      end
+      begin
+        core_cycles(20000);
+      end
+    join_any
+    disable fork;
+    $display("mbist_done rose at edge %0d after the core reset", core_edges - release_edge);
+    expect_equal("edge of clk_core after the core reset at which mbist_done rises", core_edges - release_edge,
+                 BIST_DONE_EDGE);
+    expect_equal("mbist_fail as mbist_done rises", mbist_fail, expected_status[1]);
+    register_check(REG_BIST_STATUS, expected_status);
   endtask
 
   // shift: the forwarded phase-0 clock pulses once every 4 core cycles for half a cycle
@@ -1388,7 +1492,7 @@ module lamprey_tb;
     configure(65535, 65535, 8, 3);
     check_content = 1'b1;
     positions_from_model = 1'b1;
-    send_block(0, 31, 28, 31, 8'h3C, 8'hC3);
+    source.send_block(0, 31, 28, 31, 8'h3C, 8'hC3);
     wait_frames(2);
   endtask
 
@@ -1522,20 +1626,20 @@ module lamprey_tb;
             group += 28 * (q & 1);
             on = 8'(step * 37 + lane * 11 + burst_number * 101 + round * 53);
             if (lane < 2 || step % 2 == lane % 2) begin
-              send(lane, event_word(row, group, pairs_of(on, ~on & 8'(step * 91 + round + 5))));
+              source.send(lane, event_word(row, group, pairs_of(on, ~on & 8'(step * 91 + round + 5))));
             end else begin
-              send_idle(lane, 1);
+              source.send_idle(lane, 1);
             end
           end
         end
         for (int lane = 0; lane < 4; lane++) begin
-          send_idle(lane, 8);
+          source.send_idle(lane, 8);
         end
       end
 
       // quiet, so that a word that another lane writes in a later burst keeps its order
       for (int lane = 0; lane < 4; lane++) begin
-        send_idle(lane, 32);
+        source.send_idle(lane, 32);
       end
     end
     lanes_drain();
@@ -1575,15 +1679,15 @@ module lamprey_tb;
             mask = 8'h11 << lane;
             on = hash[23:16] & mask;
             if (hash[14:12] < 5) begin
-              send(lane, event_word(224 * (q >> 1) + row, 28 * (q & 1) + group,
-                                    pairs_of(on, ~hash[23:16] & mask)));
+              source.send(lane, event_word(224 * (q >> 1) + row, 28 * (q & 1) + group,
+                                           pairs_of(on, ~hash[23:16] & mask)));
             end else begin
-              send_idle(lane, 1);
+              source.send_idle(lane, 1);
             end
           end
         end
         for (int lane = 0; lane < 4; lane++) begin
-          send_idle(lane, 8);
+          source.send_idle(lane, 8);
         end
       end
     end
@@ -1625,11 +1729,28 @@ module lamprey_tb;
             step = n % 6;
             row = 72 + lane;
           end
-          send(lane, event_word(128 * (q >> 1) + row, 16 * (q & 1) + 8 + (step % 3 == 2 ? 1 : 0),
-                                step % 5 == 4 ? 16'h0000 : pairs_of(8'hFF, 8'h00)));
+          source.send(lane, event_word(128 * (q >> 1) + row, 16 * (q & 1) + 8 + (step % 3 == 2 ? 1 : 0),
+                                       step % 5 == 4 ? 16'h0000 : pairs_of(8'hFF, 8'h00)));
+        end
+      end
+
+      // events without pixels on the even cell of one quadrant, back to back across the end of
+      // the tick, one lane cycle later on each visit to the quadrant: an update right behind the
+      // epoch step must halve the word that the one ahead of it wrote, and without increments
+      // the counts do not depend on the side of the step an event falls on
+      wait_until_cycle(tick_reference + longint'(tick + 1) * tick_length - 112);
+      for (int lane = 0; lane < 4; lane++) begin
+        source.send_idle(lane, (tick - first) / 4);
+      end
+      for (int n = 0; n < 24; n++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          int q;
+          q = (tick - first) % 4;
+          source.send(lane, event_word(128 * (q >> 1) + 72 + lane, 16 * (q & 1) + 8, 16'h0000));
         end
       end
     end
+
     wait_until_cycle(tick_reference + longint'(first + ticks) * tick_length + tick_length / 4);
     register_write(REG_HALF_LIFE, 65535);
     model.epoch = first + ticks;
@@ -1666,10 +1787,10 @@ module lamprey_tb;
       for (int n = 0; n < 8 * blocks; n++) begin
         for (int lane = 0; lane < 4; lane++) begin
           if (n % 8 < 6) begin
-            send(lane, event_word(128 * (q >> 1) + 72 + lane, 16 * (q & 1) + 8 + (n % 3 == 2 ? 1 : 0),
-                                  pairs_of(8'hFF, 8'h00)));
+            source.send(lane, event_word(128 * (q >> 1) + 72 + lane, 16 * (q & 1) + 8 + (n % 3 == 2 ? 1 : 0),
+                                         pairs_of(8'hFF, 8'h00)));
           end else begin
-            send_idle(lane, 1);
+            source.send_idle(lane, 1);
           end
         end
       end
@@ -1727,7 +1848,7 @@ module lamprey_tb;
     positions_from_model = 1'b1;
     for (int i = 0; i < 2600; i++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        send(lane, event_word(64 + lane + 4 * (i % 2), 10, pairs_of(8'hFF, 8'h00)));
+        source.send(lane, event_word(64 + lane + 4 * (i % 2), 10, pairs_of(8'hFF, 8'h00)));
       end
     end
     settled_window[0] = 1'b0;
@@ -1768,7 +1889,7 @@ module lamprey_tb;
       for (int lane = 0; lane < 4; lane++) begin
         int q;
         q = (lane + n) % 4;
-        send(lane, event_word(128 * (q >> 1) + 40 + lane, 16 * (q & 1) + 6, pairs_of(8'hFF, 8'h00)));
+        source.send(lane, event_word(128 * (q >> 1) + 40 + lane, 16 * (q & 1) + 6, pairs_of(8'hFF, 8'h00)));
       end
     end
     lanes_drain();
@@ -1776,7 +1897,7 @@ module lamprey_tb;
     // the epoch stops a tick or two after the carry
     wait_until_cycle(tick_reference + longint'(carry + 1) * tick_length);
     register_write(REG_HALF_LIFE, 65535);
-    send(0, event_word(100, 12, pairs_of(8'h03, 8'h00)));
+    source.send(0, event_word(100, 12, pairs_of(8'h03, 8'h00)));
     lanes_drain();
     wait_frames(4);
     checker_drain();
@@ -1811,7 +1932,7 @@ module lamprey_tb;
     core_cycles(50);
     for (int lane = 0; lane < 4; lane++) begin
       for (int i = 0; i < words[lane]; i++) begin
-        send(lane, event_word(64 + i, 8 * lane, pairs_of(8'hFF, 8'h00)), 1'b0);
+        source.send(lane, event_word(64 + i, 8 * lane, pairs_of(8'hFF, 8'h00)), 1'b0);
       end
     end
     lanes_drain();
@@ -1839,11 +1960,11 @@ module lamprey_tb;
     // four lanes on one bank of one quadrant: more than it takes, so every lane drops
     check_content = 1'b1;
     positions_from_model = 1'b1;
-    send_block(0, 7, 0, 3, 8'hE7, 8'h00);
+    source.send_block(0, 7, 0, 3, 8'hE7, 8'h00);
     lanes_drain();
     for (int i = 0; i < 300; i++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        send(lane, event_word(40 + 4 * (i % 16), 4 * lane + i % 4, pairs_of(8'($urandom), 8'h00)), 1'b0);
+        source.send(lane, event_word(40 + 4 * (i % 16), 4 * lane + i % 4, pairs_of(8'($urandom), 8'h00)), 1'b0);
       end
     end
     lanes_drain();
@@ -1865,7 +1986,7 @@ module lamprey_tb;
       end
       $display("overload: %0d of 1200 words dropped", total);
     end
-    send_block(0, 7, 28, 31, 8'h7E, 8'h00);
+    source.send_block(0, 7, 28, 31, 8'h7E, 8'h00);
     wait_frames(2);
 
     // a sensor reset clears the counters
