@@ -290,6 +290,15 @@ The quadrant's tree starts at its ``clk`` pin. The top's tree balances its own r
 latency that the quadrant's timing view states at its ``clk`` pin, so that the boundary registers on both
 sides see nearly the same edge. SRAM clock pins hang on the register tree.
 
+Behind ``u_gate_top`` the top's tree is one balanced group of every register that runs on phase 0 in
+capture and shift. It reaches the core registers directly and the sensor and register-port registers
+through their test clock muxes, so the scan paths between these registers see one edge and need no hold
+buffers for skew. The flow's constraints stop the core clock at the muxes, so the two clock inputs of
+each mux trade nets while the tree is built and trade back afterwards. In functional and BIST mode
+``clk_sensor`` and ``clk_reg`` reach the same branches from their own pins through the mux's other
+input. They are asynchronous to the core clock, so their insertion delay is free and only the skew
+among their own registers counts.
+
 Resets
 ------
 

@@ -27,12 +27,13 @@ proc latencies {pin} {
   return $found
 }
 
-# srams, partitions and clock gates are no registers of the tree
+# partitions and clock gates are no sinks of the tree, and srams are counted apart from the registers
 set registers {}
+set memories {}
 set unread {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
-  if {[regexp {^(fakeram|fakeregfile|quadrant|ICG)} $cell]} {
+  if {[regexp {^(quadrant|ICG)} $cell]} {
     continue
   }
   set found [latencies $pin]
@@ -40,15 +41,21 @@ foreach pin [all_registers -clock_pins] {
     lappend unread [get_full_name $pin]
   }
   dict for {clock value} $found {
-    dict lappend registers $clock $value
+    if {[regexp {^(fakeram|fakeregfile)} $cell]} {
+      dict lappend memories $clock $value
+    } else {
+      dict lappend registers $clock $value
+    }
   }
 }
 puts "unread [llength $unread] [lrange $unread 0 4]"
-dict for {clock values} $registers {
-  set low [tcl::mathfunc::min {*}$values]
-  set high [tcl::mathfunc::max {*}$values]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  puts [format "clock %s registers %d min %.1f max %.1f mean %.1f" $clock [llength $values] $low $high $mean]
+foreach {kind sinks} [list registers $registers memories $memories] {
+  dict for {clock values} $sinks {
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "clock %s %s %d min %.1f max %.1f mean %.1f" $clock $kind [llength $values] $low $high $mean]
+  }
 }
 
 # the partitions' clock pins, where the top's tree hands over to theirs

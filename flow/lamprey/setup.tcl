@@ -30,6 +30,7 @@ set scan_path rows
 set place_density 0.4
 
 # clock tree and repair
+set top_gate *u_gate_top?u_icg
 set hold_margin 10
 
 # routing; detailed routing starts only from global routes that miss setup by less than the floor,
