@@ -110,11 +110,14 @@ $(BUILD)/%/hold_capture.stamp: $(BUILD)/%/hold_shift.odb FORCE
 $(BUILD)/%/hold_capture.odb: $(BUILD)/%/hold_capture.stamp
 	$(call run,$*,hold_capture,TEST_MODE=capture STAGE_INPUT=hold_shift $(call pnr,$*,test_hold))
 
+# the layout tool's own settings for the repair at global route
+GLOBAL_ROUTE_HOOK := tools/hooks/global_route.tcl
+
 $(BUILD)/%/global_route.stamp: $(BUILD)/%/hold_capture.odb FORCE
-	$(call stamp,$(BUILD)/$*/hold_capture.def $(call flow_scripts,$*,global_route) $($*_SDC),$(call pnr_env,$*))
+	$(call stamp,$(BUILD)/$*/hold_capture.def $(call flow_scripts,$*,global_route) $($*_SDC) $(GLOBAL_ROUTE_HOOK),$(call pnr_env,$*))
 
 $(BUILD)/%/global_route.odb: $(BUILD)/%/global_route.stamp
-	$(call run,$*,global_route,$(call pnr,$*,global_route))
+	$(call run,$*,global_route,PRE_GLOBAL_ROUTE_TCL=$(GLOBAL_ROUTE_HOOK) $(call pnr,$*,global_route))
 
 $(BUILD)/%/routed.stamp: $(BUILD)/%/global_route.odb FORCE
 	$(call stamp,$(BUILD)/$*/global_route.def $(call flow_scripts,$*,detailed_route),$(call pnr_env,$*))
