@@ -2,6 +2,9 @@ source flow/lib.tcl
 set ::clock_tree_built 1
 load_stage hold_capture {SS FF}
 set_propagated_clock [all_clocks]
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
