@@ -234,6 +234,8 @@ own-checks:
 # whole sign-off: both levels to GDS, the sign-off command at each level, partition first, then the shift
 # power configuration of each, then the project's own checks. The top finds the partition's whole run
 # under the partition's name. Every step runs even when one before it fails, and the summary names each.
+# A whole run passes only on SIGNOFF PASS, since the command also ends without error on an open item;
+# a shift run passes when none of its checks failed or stayed open.
 SIGNOFF_CORES ?= 8
 SIGNOFF := $(BUILD)/signoff
 signoff_steps := quadrant quadrant_shift lamprey lamprey_shift
@@ -247,7 +249,9 @@ signoff: signoff-layout
 	  [ $$step != $$level ] && options='-D workload=shift --only power,ir'; \
 	  start=$$(date +%s); \
 	  if signoff run signoff/$$level.toml -D build=$(BUILD) $$options -j $(SIGNOFF_CORES) \
-	      --out $(SIGNOFF)/$$step > $(SIGNOFF)/$$step.log 2>&1; then \
+	      --out $(SIGNOFF)/$$step > $(SIGNOFF)/$$step.log 2>&1 \
+	    && ! grep -Eq '^(FAIL|OPEN) ' $(SIGNOFF)/$$step.log \
+	    && { [ -n "$$options" ] || grep -q '^SIGNOFF PASS ' $(SIGNOFF)/$$step.log; }; then \
 	    passed=$$((passed + 1)); verdict=PASS; \
 	  else \
 	    failed=$$((failed + 1)); verdict=FAIL; \
