@@ -63,3 +63,49 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# the project's own checks, each seen to fail on damage that a regression could cause
+[[fault]]
+name = "regfile_slid_onto_bank"
+build = "make --no-print-directory --eval 'regfile-slid: ; $(call pnr_env,quadrant) MACRO=u_pool_map.u_regfile.u_ram MICRONS=8 $(PNR) -exit tests/faults/slide_macro.tcl' regfile-slid"
+command = "make check-quadrant"
+says = "FAIL macros: u_pool_map.u_regfile.u_ram overlaps"
+needs = ["build/quadrant/synth/netlist.v", "build/quadrant/floorplan.*", "build/quadrant/scan.*", "build/quadrant/place.*", "build/quadrant/stitch.*", "build/quadrant/placed.*"]
+
+[[fault]]
+name = "regfile_turned_r90"
+build = "python3 tests/faults/turn_macro.py build/quadrant/placed.def u_pool_map.u_regfile.u_ram W"
+command = "make check-floorplan-quadrant"
+says = "FAIL orientation u_pool_map.u_regfile.u_ram: R90"
+needs = ["build/quadrant/synth/netlist.v", "build/quadrant/floorplan.*", "build/quadrant/scan.*", "build/quadrant/place.*", "build/quadrant/stitch.*", "build/quadrant/placed.*"]
+
+[[fault]]
+name = "scan_heads_crossed_in_placement"
+build = "python3 tests/faults/swap_scan_heads.py build/quadrant/reports/chains.txt build/quadrant/placed.def"
+command = "make check-floorplan-quadrant"
+says = "FAIL chain 0"
+needs = ["build/quadrant/synth/netlist.v", "build/quadrant/floorplan.*", "build/quadrant/scan.*", "build/quadrant/place.*", "build/quadrant/stitch.*", "build/quadrant/placed.*"]
+
+[[fault]]
+name = "scan_heads_crossed_in_netlist"
+build = "python3 tests/faults/swap_scan_heads.py build/quadrant/reports/chains.txt build/quadrant/final.v"
+command = "make scan-shift-sim"
+says = "FAIL shift quadrant chain 0"
+needs = ["build/quadrant/final.v", "build/lamprey/final.v"]
+release = true
+
+[[fault]]
+name = "memory_test_fail_flag_tied_low"
+build = "python3 tests/faults/bist_fail_tied_low.py build/quadrant/final.v"
+command = "make bist-netlist-sim"
+says = "FAIL stuck bit"
+needs = ["build/quadrant/final.v", "build/lamprey/final.v"]
+release = true
+
+[[fault]]
+name = "gates_on_slvt"
+build = "python3 tests/faults/slvt_logic.py build/quadrant/final.def"
+command = "make level-figures"
+says = "FAIL slvt share quadrant"
+needs = ["build/quadrant/final.v", "build/lamprey/final.v", "build/quadrant/final.def", "build/lamprey/final.def", "build/quadrant/final_*.spef", "build/lamprey/final_*.spef"]
+release = true
