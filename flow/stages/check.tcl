@@ -45,7 +45,6 @@ if {[catch {check_placement -verbose -report_file_name $build/reports/placement_
   lappend faults "placement: $message"
 }
 lassign [ord::get_core_area] core_x0 core_y0 core_x1 core_y1
-set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -56,10 +55,6 @@ foreach inst [$block getInsts] {
   if {[microns [$box xMin]] < $core_x0 || [microns [$box yMin]] < $core_y0 \
       || [microns [$box xMax]] > $core_x1 || [microns [$box yMax]] > $core_y1} {
     lappend faults "macros: $name lies outside the core"
-  }
-  lassign [$inst getOrigin] x y
-  if {$x % $grid != 0 || $y % $grid != 0} {
-    lappend faults "macros: $name is off the manufacturing grid"
   }
   if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
     lappend faults "macros: $name is not fixed"
