@@ -51,6 +51,9 @@ R10  One source point per bump gives 2.7% drop    medium   Shares of 0.4% for th
                                                            modelled over their pads                     configuration
 ==== ============================================ ======== ============================================ ==========================================
 
+The drop of R10 is an estimate, since it rests on the SRAMs' abstract models and the requirements' SRAM
+power.
+
 Second review
 -------------
 

@@ -7,13 +7,13 @@ camera port. Each connects to the chip through signal pins on M4 along its west 
 through supply straps on M9, which the chip's bumps feed from above. The ports themselves are specified
 in the interface, section Top ports, and the clocking in the specification, section Clocking.
 
-The figures here belong to the layouts built by the flow at commit 5831117. Power, drop, timing, DRC and
-LVS figures come from the whole sign-off runs at commit c615d15 (partition) and eafb515 (top) and from
-the shift power runs at the same commits, as the run record First whole sign-off lists them. Chain
-lengths, shift cycles and the length of the memory test come from the project's scan shift and BIST
-netlist simulations of the same layouts at commit 24942b1, and pin and strap positions from the top's
-abstract view of the same build. Every figure that rests on the SRAMs' abstract or typical-only models is
-marked as an estimate.
+The figures here belong to the closure layouts, built by the flow at commit 54d7245 and unchanged at
+b998197. Power, drop, timing, DRC and LVS figures come from the whole sign-off runs of both levels at
+commit b998197 and from the shift power runs on the same layouts, as the run record Closure of both
+levels lists them. Chain lengths, shift cycles and the length of the memory test come from the project's
+scan shift and BIST netlist simulations of the same layouts at b998197, and pin and strap positions from
+the top's abstract view of the same build. Every figure that rests on the SRAMs' abstract or
+typical-only models is marked as an estimate.
 
 Macro
 -----
@@ -87,10 +87,10 @@ Clocks
 ============== ======== ======== ============ ==================================================
 clock          period   duty     setup, hold  mean arrival at the registers (SS, TT, FF)
 ============== ======== ======== ============ ==================================================
-``clk_core``   1.0 ns   50%      30, 8 ps     321, 237 and 190 ps
-``clk_sensor`` 4.0 ns   50%      30, 8 ps     203, 149 and 119 ps
-``clk_reg``    10.0 ns  50%      30, 8 ps     106, 79 and 63 ps
-``phase0_clk`` 4.0 ns   0.5 ns   30, 8 ps     395, 291 and 233 ps, in capture and shift
+``clk_core``   1.0 ns   50%      30, 8 ps     364, 269 and 216 ps
+``clk_sensor`` 4.0 ns   50%      30, 8 ps     182, 135 and 108 ps
+``clk_reg``    10.0 ns  50%      30, 8 ps     141, 105 and 84 ps
+``phase0_clk`` 4.0 ns   0.5 ns   30, 8 ps     364, 269 and 215 ps, in capture and shift
 ============== ======== ======== ============ ==================================================
 
 The uncertainty is 30 ps for setup and 8 ps for hold on every clock in every mode, with 5% derates for
@@ -228,9 +228,9 @@ every clock gate to the full ``clk_core`` rate. Alternate patterns double the sh
 shift load (estimate)             average power    share of a 4 ns shift cycle
 ================================= ================ ==============================================
 one partition                     9.12 mW          its own phase
-the top's own logic and SRAMs     10.0 mW          phase 0, and the phase counter every 1 ns
-one tracker                       46.5 mW          phase 0 about 19.1 mW, phases 1 to 3 9.1 mW
-two trackers                      92.9 mW          the same average, whatever the stagger
+the top's own logic and SRAMs     9.5 mW           phase 0, and the phase counter every 1 ns
+one tracker                       46.0 mW          phase 0 about 18.6 mW, phases 1 to 3 9.1 mW
+two trackers                      91.9 mW          the same average, whatever the stagger
 ================================= ================ ==============================================
 
 The average shift power is the same with or without the stagger. The stagger lowers the peak, which no
@@ -276,10 +276,10 @@ windows read out. Shift is the benches' shift run with random data through every
 ================================ =================== =================== ===========================
 workload (estimate)              power               current per rail    current per bump
 ================================ =================== =================== ===========================
-burst, one tracker               157.7 mW            225 mA              18.8 mA
-burst, two trackers              315.5 mW            451 mA
-shift, one tracker               46.5 mW             66.4 mA             5.5 mA
-shift, two trackers              92.9 mW             133 mA
+burst, one tracker               157.8 mW            225 mA              18.8 mA
+burst, two trackers              315.6 mW            451 mA
+shift, one tracker               46.0 mW             65.7 mA             5.5 mA
+shift, two trackers              91.9 mW             131 mA
 ================================ =================== =================== ===========================
 
 Each partition counts in these figures with its own run's power, 33.5 mW (47.9 mA) in the burst and
@@ -295,9 +295,9 @@ the powers themselves, split between the two levels because their drops add.
 level        covers                                   share  burst (estimate)  shift (estimate)
 ============ ======================================== ====== ================= =================
 partition    its M6 pins to its cells                 0.4%   0.22% (1.52 mV)   0.05% (0.36 mV)
-top          the bump pads to the partition pins and  2.0%   0.96% (6.75 mV)   0.31% (2.19 mV)
+top          the bump pads to the partition pins and  2.0%   0.96% (6.75 mV)   0.27% (1.86 mV)
              its own cells
-both                                                  2.4%   1.18%             0.36%
+both                                                  2.4%   1.18%             0.32%
 ============ ======================================== ====== ================= =================
 
 The two shares take the whole limit, so no share is left to the chip. The analysis feeds the bump pads
@@ -336,9 +336,8 @@ constraints ``func.sdc``, ``bist.sdc``,  each mode's constraints read on    the 
             ``shift.sdc``                corner and written out alone
 =========== ============================ ================================== ================================
 
-All views come from the layouts that the sign-off runs judged. The partition's sign-off passes. The top's
-run is open, because its benches catch 25 of 30 mutants against a bar of 26, so the top is not signed off.
-At the top, timing through the partitions is taken from their own Liberty views, and the layout checks
+All views come from the layouts that the sign-off runs judged, and both levels say SIGNOFF PASS on
+them. At the top, timing through the partitions is taken from their own Liberty views, and the layout checks
 trace the partitions to their pins only.
 
 The Liberty views are written under the layout's constraints, in which ``test_mode`` is free and the phase
@@ -354,7 +353,8 @@ worst setup and hold slacks, overall and at the inputs and outputs, as the mode'
 1 ps. One file can name one register for each budget, and the slow corner is taken because the targets
 are set there.
 Read at the fast corner, the register that they name lies off the fast corner's mean arrival, and port
-slacks then differ by up to 4.9 ps from those of the mode's own constraints.
+slacks then differed by up to 4.9 ps from those of the mode's own constraints, in one probe on the earlier
+layouts that is not kept as a run record.
 
 Known limits
 ------------
@@ -366,6 +366,6 @@ Known limits
   no layout. Their timing, their power, and every current and drop figure that includes them are
   estimates. DRC and LVS took them as their LEF pins, and the chip must supply their real layouts.
 - DRC ran on sampled windows, 36 of 121 at the partition and 141 of 704 at the top, and two more draws
-  at each level were clean too. How far the draws overlap is not known, so part of each die may be
+  at each level on the earlier layouts were clean too. How far the draws overlap is not known, so part of each die may be
   unchecked. The kit has no LVS deck, so LVS traced the metal to the cells' pins and extracted no device.
 - The drop analysis is static. Peak shift current, and so the tester supply's margin, was not measured.

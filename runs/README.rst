@@ -1,14 +1,16 @@
 Runs
 ====
 
-One row for each run that reached a stage and decided something. Slack is at the slow corner (SS,
-0.63 V, 100 C) with 5% OCV derates and 30 ps setup uncertainty, with ideal clocks before the clock
-tree and propagated clocks on extracted parasitics after routing, where hold is the worst of every
-mode at SS, TT and FF. Overflow and DRC counts come from global and detailed routing, so they are empty before routing.
-Area is the standard-cell area of the level without macros, after the stage. Each run names the
-commit it was made from. An empty field was not recorded. Run 5 judged the layouts of run 4 with the
-whole sign-off command. Run 4's slacks come from the flow's own report, which put the top's setup 11 ps
-and its hold 2 ps below sign-off's.
+One row for each run that reached a stage and decided something. Slack is at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV derates and 30 ps setup uncertainty, with ideal clocks before the clock tree and
+propagated clocks on extracted parasitics after routing, where hold is the worst of every mode at SS, TT
+and FF. Overflow and DRC counts come from global and detailed routing, so they are empty before routing.
+Area is the standard-cell area of the level without macros, after the stage. Each run names the commit it
+was made from. An empty field was not recorded. Run 5 judged the layouts of run 4 with the whole sign-off
+command. Run 6 is ``make signoff`` from a fresh clone, which rebuilt the layouts of run 4 byte for byte
+and judged them again. Run 7 judged the closure layouts, built by the flow with the phase-0 clock tree,
+the ECO stage and the layout tool's noise cure switched off. Run 4's slacks come from the flow's own
+report, which put the top's setup 11 ps and its hold 2 ps below sign-off's.
 
 === ========== ======== ================ ======== ======== ====== ======== ===== ============ ==========================
 run level      commit   stage reached    WNS (ps) TNS (ps) hold   overflow DRC   area (um2)   record
@@ -23,4 +25,8 @@ run level      commit   stage reached    WNS (ps) TNS (ps) hold   overflow DRC  
 4   lamprey    5831117  route, GDS       \+85     0        \+6    0        0     3,764        first_route
 5   quadrant   c615d15  whole sign-off   \+93     0        \+9    0        0                  first_signoff
 5   lamprey    eafb515  whole sign-off   \+96     0        \+7.9  0        0                  first_signoff
+6   quadrant   8015187  clean checkout   \+93     0        \+9    0        0     2,749        clean_checkout
+6   lamprey    8015187  clean checkout   \+96     0        \+7.9  0        0     3,800        clean_checkout
+7   quadrant   b998197  whole sign-off   \+93     0        \+10   0        0     2,749        closure
+7   lamprey    b998197  whole sign-off   \+47     0        \+9.3  0        0     3,318        closure
 === ========== ======== ================ ======== ======== ====== ======== ===== ============ ==========================

@@ -78,8 +78,8 @@ hold slack, FF, func and bist     +8.8 ps      +9.8 ps
 hold slack, FF, capture, shift    +6.1 ps      +7.1 ps
 ================================= ============ ================
 
-The setting is one of the layout tool's own and not an OpenROAD command, so it belongs in the tool
-layer and is not part of this change. That run was built at 4 threads.
+The setting is one of the layout tool's own and not an OpenROAD command, so it stands in the tool layer,
+as a hook that the global-route stage sources (commit 7c99337). That experiment was built at 4 threads.
 
 Hold repair, the second class before the fix, fell from 2,897 to 1,085 with the phase-0 clock tree. The
 587 hold buffers that the global-route stage adds after the fix (504 before) mostly delay the
@@ -96,10 +96,26 @@ taps and ties, 246 clock tree cells, 1,170 hold buffers, 383 port buffers, 6,260
 repair cells and 15,417 logic cells. The design repair at global routing added 3,997 buffers there, for
 the same noise cure on 4,206 nets. The script counts the ECO stage's database too.
 
-Not checked
------------
+Closure layout
+--------------
 
-The run without the noise cure went through sign-off's slack, clocks and electrical checks only. The
-flow's own detailed routing, antenna check and drop estimate found it as clean as the run with the cure
-(no violations, 9.8 mV of worst drop on VDD), but sign-off's routing, antenna, IR and deck checks were
-not run on it.
+With the cure switched off in the flow as well (54d7245, 8 threads), the synthesized top had 15,423 cells
+and the final one 22,498 with taps, fill aside:
+
+======================= ========= ==========
+class                   cells     area (um2)
+======================= ========= ==========
+taps and ties           3,017     88.2
+clock tree              246       58.3
+hold repair             1,179     96.4
+port buffers            383       30.5
+setup and design repair 2,264     189.5
+logic                   15,417    2,943.1
+all                     22,506    3,405.9
+======================= ========= ==========
+
+The count includes the eight macros (four partitions and four SRAMs) in the line "all". Of the setup and
+design repair, 2,661 cells came from timed placement, and the design repair at global routing left 9
+``load_slew*`` buffers. Of the hold buffers, 322 came with the clock tree, 56 with the shift stage, 747
+at global routing and 54 in the ECO stage. The whole sign-off of this layout at commit b998197 said
+SIGNOFF PASS, its routing, antenna, drop and deck checks included.

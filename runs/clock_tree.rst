@@ -114,3 +114,23 @@ the nearest leaf buffer of the register tree as before, and the two map buffers 
 latest register (363 ps against 356 ps). In the run with the ECO stage they spread by 3 ps again. The
 whole sign-off, the own checks other than the scan shift simulation and the level figures, and the
 partition were not run again for this change.
+
+Closure layout
+--------------
+
+The closure layout (flow at 54d7245, with the ECO stage and the layout tool's noise cure switched off, 8
+threads) gave, with ``scripts/clock_tree.py`` on its final netlist and parasitics:
+
+=============================== ====================== ======================
+figure                          SS                     FF
+=============================== ====================== ======================
+``phase0_clk`` registers, shift 355.2 to 373.2 (18.0)  209.6 to 221.6 (12.0)
+its SRAMs, shift                371.2 to 374.7 (3.5)   218.4 to 221.7 (3.3)
+``clk_core`` registers, func    355.2 to 373.2 (18.0)  209.6 to 221.8 (12.2)
+``clk_sensor``, func            178.3 to 184.0 (5.7)   104.4 to 111.2 (6.8)
+``clk_reg``, func               141.0 to 144.9 (3.9)   83.2 to 87.2 (4.0)
+=============================== ====================== ======================
+
+The partitions' clock pins are reached at 183.5 to 189.2 ps at SS. The whole sign-off at commit b998197
+said SIGNOFF PASS at both levels on this layout, with a clock skew of 14.1 ps and a port skew of 7.1 ps at
+the top.

@@ -47,6 +47,9 @@ top, whole                      eafb515   SIGNOFF OPEN, 28 checks passed, mutant
 top, shift power                eafb515   power 46.5 mW, drop 0.31% (power and ir passed)
 =============================== ========= =============================================================
 
+Power and drop rest on the SRAMs' abstract models and the requirements' SRAM estimates, so they are
+estimates.
+
 =============================== ================== ==================
 figure                          partition          top
 =============================== ================== ==================

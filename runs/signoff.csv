@@ -4,19 +4,19 @@ lamprey,bench_burst_start_ns,2059
 lamprey,bench_events_per_us,1000
 lamprey,bench_shift_end_ns,6080
 lamprey,bench_shift_start_ns,81
-lamprey,cell_area_um2,3800.04
+lamprey,cell_area_um2,3318.23
 lamprey,core_area_um2,20202.5
 lamprey,die_area_um2,68124.8
-lamprey,excepted_endpoints,5736
+lamprey,excepted_endpoints,5496
 lamprey,exceptions,25
-lamprey,hold_slack_ns,0.007915
+lamprey,hold_slack_ns,0.009321
 lamprey,max_delays_ns,1
 lamprey,period_ns,1
-lamprey,power_mw,157.742
-lamprey,setup_slack_ns,0.096259
-lamprey,synth_cells,15466
+lamprey,power_mw,157.806
+lamprey,setup_slack_ns,0.046513
+lamprey,synth_cells,15423
 lamprey,timed_endpoints,43348
-lamprey,wire_length_um,258739
+lamprey,wire_length_um,256252
 quadrant,bench_events_per_kcycle,1000
 quadrant,bench_shift_end_ns,2003.5
 quadrant,bench_shift_start_ns,4.5
