@@ -57,7 +57,7 @@ check-flow-quadrant: $(BUILD)/quadrant/reports/check.txt
 check-floorplan-quadrant: $(BUILD)/quadrant/reports/floorplan_check.txt
 check-quadrant: check-flow-quadrant check-floorplan-quadrant
 quadrant-placed: check-quadrant views-quadrant
-equivalence-quadrant: $(BUILD)/quadrant/eqcheck/pass.txt
+equivalence-quadrant: $(EQ)/pass.txt
 ci-flow: check-quadrant
 cts-quadrant: $(BUILD)/quadrant/cts.odb
 route-quadrant: $(BUILD)/quadrant/routed.odb
@@ -167,7 +167,7 @@ $(HANDOFF)/%.sdc: $$(BUILD)/$$(call handoff_level,$$*)/final.odb $$(call handoff
 	@cat $(call handoff_check,$*).txt
 	@mv $@.new $@
 
-# pictures of the routed levels for the documents; laypnr draws none, so openroad does
+# pictures of the routed levels for the documents; the layout tool draws none, so OpenROAD does
 OPENROAD ?= openroad
 FIGURES := doc/figures
 
