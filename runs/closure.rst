@@ -56,7 +56,8 @@ with another layout and sign-off running beside it. Its longest step was the top
   PASS  bench        17 of 17 items passed, 207 s
   PASS  mutants      2 of 2 items passed, 829 s
 
-No check or mutant was dropped.
+The runs at commits f8ac031 and f9b2da1 took 728 s and 757 s, with one whole
+sign-off running beside them. No check or mutant was dropped.
 
 Phase-0 skew in shift
 ---------------------
@@ -170,5 +171,5 @@ mutants of the top, all and control       25 of 30, 16 of 20          28 of 30, 
 mutants of the partition                  27 of 30, 19 of 20          27 of 30, 19 of 20
 die, partition and top                    11,221 um2, 68,125 um2      11,221 um2, 68,125 um2
 verdict, partition and top                PASS (29 checks), OPEN      PASS (30), PASS (30)
-continuous integration                    35 to 43 min                14 min
+continuous integration                    35 to 43 min                12 to 14 min
 ========================================= =========================== ===========================
