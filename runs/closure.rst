@@ -44,20 +44,21 @@ Continuous integration took 35 to 43 minutes, 2,118 s of it in the top's functio
 
 Cause. The simulator compiled the bench's main process into one coroutine of 506,167 lines (34.4 MB of
 C++), which one compiler process built alone in 13 to 14 minutes, and the mutant bench took 26 minutes
-more. It unrolls every loop of up to 64 passes and inlines every task at each call site, so about 15,000
+to build. It unrolls every loop of up to 64 passes and inlines every task at each call site, so about 15,000
 copies of the lane and word tasks ended up in that process.
 
 Fix. The lane sources are methods of a small class, which is compiled once, and one process makes every
 register handshake. Each run keeps its checks and prints the same counts.
 
-Result. The largest C++ file is 1.73 MB and the bench builds in about a minute. Continuous integration on a clean clone with an empty HOME then took 836 s at commit b998197,
-with another layout and sign-off running beside it. Its longest step was the top's function checks::
+Result. The largest C++ file is 1.73 MB and the bench builds in about a minute. Continuous integration on
+a clean clone with an empty HOME then took 836 s at commit b998197, with another layout and sign-off
+running beside it. Its longest step was the top's function checks::
 
   PASS  bench        17 of 17 items passed, 207 s
   PASS  mutants      2 of 2 items passed, 829 s
 
-The runs at commits f8ac031 and f9b2da1 took 728 s and 757 s, with one whole
-sign-off running beside them. No check or mutant was dropped.
+The runs at commits f8ac031 and f9b2da1 took 728 s and 757 s, with one whole sign-off running beside
+them. No check or mutant was dropped.
 
 Phase-0 skew in shift
 ---------------------
