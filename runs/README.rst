@@ -9,8 +9,10 @@ Area is the standard-cell area of the level without macros, after the stage. Eac
 was made from. An empty field was not recorded. Run 5 judged the layouts of run 4 with the whole sign-off
 command. Run 6 is ``make signoff`` from a fresh clone, which rebuilt the layouts of run 4 byte for byte
 and judged them again. Run 7 judged the closure layouts, built by the flow with the phase-0 clock tree,
-the ECO stage and the layout tool's noise cure switched off. Run 4's slacks come from the flow's own
-report, which put the top's setup 11 ps and its hold 2 ps below sign-off's.
+the ECO stage and the layout tool's noise cure switched off. Run 8 is ``make signoff`` from a fresh clone
+of the closure's commit; it rebuilt run 7's layouts and failed only the top's record check, whose figures
+were committed later. Run 4's slacks come from the flow's own report, which put the top's setup 11 ps and
+its hold 2 ps below sign-off's.
 
 === ========== ======== ================ ======== ======== ====== ======== ===== ============ ==========================
 run level      commit   stage reached    WNS (ps) TNS (ps) hold   overflow DRC   area (um2)   record
@@ -29,4 +31,6 @@ run level      commit   stage reached    WNS (ps) TNS (ps) hold   overflow DRC  
 6   lamprey    8015187  clean checkout   \+96     0        \+7.9  0        0     3,800        clean_checkout
 7   quadrant   b998197  whole sign-off   \+93     0        \+10   0        0     2,749        closure
 7   lamprey    b998197  whole sign-off   \+47     0        \+9.3  0        0     3,318        closure
+8   quadrant   b998197  clean checkout   \+93     0        \+10   0        0     2,749        clean_checkout
+8   lamprey    b998197  clean checkout   \+47     0        \+9.3  0        0     3,318        clean_checkout
 === ========== ======== ================ ======== ======== ====== ======== ===== ============ ==========================
