@@ -235,8 +235,11 @@ own-checks:
 # power configuration of each, then the project's own checks. The top finds the partition's whole run
 # under the partition's name. Every step runs even when one before it fails, and the summary names each.
 # A whole run passes only on SIGNOFF PASS, since the command also ends without error on an open item;
-# a shift run passes when none of its checks failed or stayed open.
+# a shift run passes when none of its checks failed or stayed open. RELEASE=1 runs each level's whole
+# sign-off at the release bars, with the faults that need a full layout; the shift runs keep their
+# two groups, which the release bars do not take.
 SIGNOFF_CORES ?= 8
+RELEASE ?=
 SIGNOFF := $(BUILD)/signoff
 signoff_steps := quadrant quadrant_shift lamprey lamprey_shift
 
@@ -247,8 +250,9 @@ signoff: signoff-layout
 	for step in $(signoff_steps); do \
 	  level=$${step%_shift}; options=; \
 	  [ $$step != $$level ] && options='-D workload=shift --only power,ir'; \
+	  [ $$step = $$level ] && [ -n "$(RELEASE)" ] && release=--release || release=; \
 	  start=$$(date +%s); \
-	  if signoff run signoff/$$level.toml -D build=$(BUILD) $$options -j $(SIGNOFF_CORES) \
+	  if signoff run signoff/$$level.toml -D build=$(BUILD) $$options $$release -j $(SIGNOFF_CORES) \
 	      --out $(SIGNOFF)/$$step > $(SIGNOFF)/$$step.log 2>&1 \
 	    && ! grep -Eq '^(FAIL|OPEN) ' $(SIGNOFF)/$$step.log \
 	    && { [ -n "$$options" ] || grep -q '^SIGNOFF PASS ' $(SIGNOFF)/$$step.log; }; then \
