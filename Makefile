@@ -167,6 +167,29 @@ $(HANDOFF)/%.sdc: $$(BUILD)/$$(call handoff_level,$$*)/final.odb $$(call handoff
 	@cat $(call handoff_check,$*).txt
 	@mv $@.new $@
 
+# The written constraints keep the slow corner's reference registers. This measurement reads them at the
+# typical and fast corners beside each mode's own constraints read there, and lists every slack that differs
+# by more than 1 ps. It fails only when a reading does not run or writes no report.
+HANDOFF_CORNERS := TT FF
+handoff_corner = $(HANDOFF_CHECKS)/corners/$(1)_$(2)_$(3)
+handoff_corner_run = $(call pnr_env,$(1)) MODE=$(2) CHECK_CORNER=$(3) CHECK_ROLE=$(4) \
+  HANDOFF_SDC=$(HANDOFF)/$(1)/$(2).sdc HANDOFF_SLACK=$(call handoff_corner,$(1),$(2),$(3)).slack \
+  HANDOFF_REPORT=$(call handoff_corner,$(1),$(2),$(3)).txt $(PNR) -exit scripts/check_handoff_sdc.tcl \
+  > $(call handoff_corner,$(1),$(2),$(3))_$(4).log 2>&1
+define handoff_corner_recipe
+	@rm -f $(call handoff_corner,$(1),$(2),$(3)).slack $(call handoff_corner,$(1),$(2),$(3)).txt
+	@$(call handoff_corner_run,$(1),$(2),$(3),own) || { tail -25 $(call handoff_corner,$(1),$(2),$(3))_own.log; exit 1; }
+	@$(call handoff_corner_run,$(1),$(2),$(3),written) || test -s $(call handoff_corner,$(1),$(2),$(3)).txt \
+	  || { tail -25 $(call handoff_corner,$(1),$(2),$(3))_written.log; exit 1; }
+	@cat $(call handoff_corner,$(1),$(2),$(3)).txt | tee -a $(HANDOFF_CHECKS)/corners/summary
+
+endef
+
+.PHONY: handoff-corners
+handoff-corners: $(foreach level,quadrant lamprey,$(call handoff_files,$(level)))
+	@mkdir -p $(HANDOFF_CHECKS)/corners && rm -f $(HANDOFF_CHECKS)/corners/summary
+	$(foreach level,quadrant lamprey,$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner_recipe,$(level),$(mode),$(corner)))))
+
 # pictures of the routed levels for the documents; the layout tool draws none, so OpenROAD does
 OPENROAD ?= openroad
 FIGURES := doc/figures

@@ -22,9 +22,11 @@ proc worst_slacks {} {
   return $slacks
 }
 
-read_libraries SS
+# the slow corner unless another is asked for, to measure what the written budgets give there
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "SS"}]
+read_libraries $corner
 read_db $build/final.odb
-read_spef $build/final_slow.spef
+read_spef $build/final_[corner_role $corner].spef
 
 # the mode's own constraints, read as the flow reads them after the tree
 if {$::env(CHECK_ROLE) eq "own"} {
@@ -93,7 +95,7 @@ if {[dict size $expected] != [dict size $measured]} {
 
 set verdict [expr {[llength $faults] > 0 ? "FAIL" : "PASS"}]
 set report [open $::env(HANDOFF_REPORT) w]
-foreach line [concat [list "$verdict $level $mode (ps, own and written)"] $lines [lmap fault $faults {string cat "  " $fault}]] {
+foreach line [concat [list "$verdict $level $mode $corner (ps, own and written)"] $lines [lmap fault $faults {string cat "  " $fault}]] {
   puts $report $line
   puts $line
 }
