@@ -352,9 +352,13 @@ instead, so that they need no such procedure. A file is kept only when, read alo
 worst setup and hold slacks, overall and at the inputs and outputs, as the mode's own constraints within
 1 ps. One file can name one register for each budget, and the slow corner is taken because the targets
 are set there.
-Read at the fast corner, the register that they name lies off the fast corner's mean arrival, and port
-slacks then differed by up to 4.9 ps from those of the mode's own constraints, in one probe on the earlier
-layouts that is not kept as a run record.
+Read at the typical and fast corners, the register that they name lies off those corners' mean
+arrival. In the run record Hand-off constraints at the typical and fast corners (``make handoff-corners``
+at commit ac85dc0), the worst slack of every mode stayed the same at both corners, and port slacks
+differed by up to 8.9 ps from those of the mode's own constraints: the written files were at most 2.2 ps
+more optimistic (the top's inputs in setup at FF, with 245 ps of slack), and the smallest port slack that
+they overstate is the partition's output hold at FF, 43.7 ps against 42.2 ps. The top's capture and shift
+files give the same slacks at every corner.
 
 Known limits
 ------------

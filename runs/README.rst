@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that reached a stage and decided something. Slack is at the slow corner (SS, 0.63 V,
+One row for each run that reached a stage and decided something; the record column names the run record by its title. Slack is at the slow corner (SS, 0.63 V,
 100 C) with 5% OCV derates and 30 ps setup uncertainty, with ideal clocks before the clock tree and
 propagated clocks on extracted parasitics after routing, where hold is the worst of every mode at SS, TT
 and FF. Overflow and DRC counts come from global and detailed routing, so they are empty before routing.
@@ -14,23 +14,23 @@ of the closure's commit; it rebuilt run 7's layouts and failed only the top's re
 were committed later. Run 4's slacks come from the flow's own report, which put the top's setup 11 ps and
 its hold 2 ps below sign-off's.
 
-=== ========== ======== ================ ======== ======== ====== ======== ===== ============ ==========================
+=== ========== ======== ================ ======== ======== ====== ======== ===== ============ ======================================
 run level      commit   stage reached    WNS (ps) TNS (ps) hold   overflow DRC   area (um2)   record
-=== ========== ======== ================ ======== ======== ====== ======== ===== ============ ==========================
-1   quadrant   7490bc6  synthesis                                                2,263        first_synthesis
-1   lamprey    7490bc6  synthesis                                                2,578        first_synthesis
-2   quadrant   58df471  placement        \+80     0                              2,677        first_placement
-2   lamprey    58df471  placement        -3,121   -301,520                                    first_placement
-3   lamprey    7490bc6  placement        \+82     0                              3,307        first_placement
-3   quadrant   7490bc6  placement        \+69     0                              2,677        first_placement
-4   quadrant   5831117  route, GDS       \+93     0        \+9    0        0     2,749        first_route
-4   lamprey    5831117  route, GDS       \+85     0        \+6    0        0     3,764        first_route
-5   quadrant   c615d15  whole sign-off   \+93     0        \+9    0        0                  first_signoff
-5   lamprey    eafb515  whole sign-off   \+96     0        \+7.9  0        0                  first_signoff
-6   quadrant   8015187  clean checkout   \+93     0        \+9    0        0     2,749        clean_checkout
-6   lamprey    8015187  clean checkout   \+96     0        \+7.9  0        0     3,800        clean_checkout
-7   quadrant   b998197  whole sign-off   \+93     0        \+10   0        0     2,749        closure
-7   lamprey    b998197  whole sign-off   \+47     0        \+9.3  0        0     3,318        closure
-8   quadrant   b998197  clean checkout   \+93     0        \+10   0        0     2,749        clean_checkout
-8   lamprey    b998197  clean checkout   \+47     0        \+9.3  0        0     3,318        clean_checkout
-=== ========== ======== ================ ======== ======== ====== ======== ===== ============ ==========================
+=== ========== ======== ================ ======== ======== ====== ======== ===== ============ ======================================
+1   quadrant   7490bc6  synthesis                                                2,263        First synthesis
+1   lamprey    7490bc6  synthesis                                                2,578        First synthesis
+2   quadrant   58df471  placement        \+80     0                              2,677        First placement
+2   lamprey    58df471  placement        -3,121   -301,520                                    First placement
+3   lamprey    7490bc6  placement        \+82     0                              3,307        First placement
+3   quadrant   7490bc6  placement        \+69     0                              2,677        First placement
+4   quadrant   5831117  route, GDS       \+93     0        \+9    0        0     2,749        First route
+4   lamprey    5831117  route, GDS       \+85     0        \+6    0        0     3,764        First route
+5   quadrant   c615d15  whole sign-off   \+93     0        \+9    0        0                  First whole sign-off
+5   lamprey    eafb515  whole sign-off   \+96     0        \+7.9  0        0                  First whole sign-off
+6   quadrant   8015187  clean checkout   \+93     0        \+9    0        0     2,749        Whole sign-off from a clean checkout
+6   lamprey    8015187  clean checkout   \+96     0        \+7.9  0        0     3,800        Whole sign-off from a clean checkout
+7   quadrant   b998197  whole sign-off   \+93     0        \+10   0        0     2,749        Closure of both levels
+7   lamprey    b998197  whole sign-off   \+47     0        \+9.3  0        0     3,318        Closure of both levels
+8   quadrant   b998197  clean checkout   \+93     0        \+10   0        0     2,749        Whole sign-off from a clean checkout
+8   lamprey    b998197  clean checkout   \+47     0        \+9.3  0        0     3,318        Whole sign-off from a clean checkout
+=== ========== ======== ================ ======== ======== ====== ======== ===== ============ ======================================
