@@ -7,12 +7,12 @@ camera port. Each connects to the chip through signal pins on M4 along its west 
 through supply straps on M9, which the chip's bumps feed from above. The ports themselves are specified
 in the interface, section Top ports, and the clocking in the specification, section Clocking.
 
-The figures here belong to the closure layouts, built by the flow at commit 54d7245 and unchanged at
-b998197. Power, drop, timing, DRC and LVS figures come from the whole sign-off runs of both levels at
-commit b998197 and from the shift power runs on the same layouts, as the run record Closure of both
-levels lists them. Chain lengths, shift cycles and the length of the memory test come from the project's
-scan shift and BIST netlist simulations of the same layouts at b998197, and pin and strap positions from
-the top's abstract view of the same build. Every figure that rests on the SRAMs' abstract or
+The figures here belong to release 1.0, commit 690df24. Its release run, ``make signoff RELEASE=1`` from
+a fresh clone, rebuilt the closure layouts byte for byte and signed off both levels on them (the run
+record Release 1.0). Power, drop, timing, DRC and LVS figures come from that run's whole sign-off of
+each level and its shift power runs. Chain lengths, shift cycles and the length of the memory test come
+from its scan shift and BIST netlist simulations, and pin and strap positions from the top's abstract
+view of the same layouts. Every figure that rests on the SRAMs' abstract or
 typical-only models is marked as an estimate.
 
 Macro

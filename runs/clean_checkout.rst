@@ -78,5 +78,5 @@ top's one failure was the record check::
 At b998197 the run record still held the top's figures of the first whole sign-off. The closure's
 recorded top run wrote the new ones, and they were committed at f8ac031, after the commit that was
 cloned. The figures that the clean run found equal the recorded ones exactly (3,318.2 um2, 5,496 and
-+46.5 ps), so from f8ac031 on the same run would pass that check; that has not been run.
-No ``signoff run --release`` has been made.
++46.5 ps), so from f8ac031 on the same run would pass that check. The release run at 690df24 did pass
+it (the run record Release 1.0).

@@ -137,7 +137,8 @@ The closure runs passed the faults that need no layout (3 of 3 at each level). T
 routed layout and run only in a release run. All thirteen were seen to turn a passing check into a
 failing one in ``signoff run --only faults`` (6 of 6 at the partition, 7 of 7 at the top), in a scratch
 copy with the ``release`` lines taken out, since the command does not take ``--release`` with ``--only``.
-A release run has not been made.
+The release run at 690df24 planted all thirteen at the release bars, and each was caught (the run record
+Release 1.0).
 
 Before and after
 ----------------
