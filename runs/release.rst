@@ -122,6 +122,15 @@ The top's clock tree was measured on the same build with ``scripts/clock_tree.py
 TT and FF. The phase-0 registers in shift lie within 18.0 ps at SS (355.2 to 373.2 ps) and 12.0 ps at FF
 (209.6 to 221.6 ps), the same as on the closure layout (the run record Phase-0 clock tree of the top).
 
+Hand-off views
+--------------
+
+``make handoff`` then ran on the release build, in the same clone. It wrote the GDS, LEF, Liberty at the
+three corners, netlist, parasitics and the four modes' constraints of both levels, and each of the eight
+constraint files passed its check against the mode's own constraints at the slow corner. The constraint
+files, the LEF and the Liberty views are byte for byte those written from the closure build, on which the
+run record Hand-off constraints at the typical and fast corners measured the other corners.
+
 What was not checked, or only in part
 -------------------------------------
 
