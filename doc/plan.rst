@@ -346,7 +346,8 @@ output itself and runs from edge 3. The SRAM clear follows at once. In BIST mode
 controllers have taken during that clear begins the march when the clear ends. A quadrant's clear ends at
 edge 260, the march of 2,560 accesses and the closing clear of 256 follow, and its done flag passes the
 quadrant's status register, the top's boundary register and the ``mbist_done`` register, so
-``mbist_done`` rises at edge 3,081.
+``mbist_done`` rises at edge 3,081. At a quadrant's own ports, counted from the first edge after its
+``rst_n`` rises (the top's edge 4), its ``mbist_done`` rises at edge 3,076, whether a read missed or not.
 
 A lane's capture is enabled by a flag that sets at edge 3, so it takes its first word at edge 4 and words
 sampled at edges 1 to 3 are ignored. The register port takes a request that is high at edge 3. The

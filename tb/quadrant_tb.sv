@@ -20,6 +20,7 @@ module quadrant_tb;
   localparam int LOAD_READOUT_GAP = 400;
   localparam int SHIFT_CYCLES = 2000;
   localparam int CHAIN_LIMIT = 1200;
+  localparam int BIST_DONE_EDGE = 3076;
 
   typedef struct {
     int row;
@@ -1237,32 +1238,55 @@ module quadrant_tb;
       check_all("after a readout request in the first cycle after release");
     endtask
 
-    // memory BIST, then a reset into functional mode
-    task run_bist();
+    // a reset in BIST mode, then a start during the clear; a missed read does not move the done edge
+    task bist_pass(string label, bit faulty);
       longint start;
-      watchdog_cycles = 80000;
-      note("BIST mode set while in reset");
-      set_config(8, 3);
-      bist_mode = 1'b1;
       hold_reset = 1'b1;
       wait_cycles(8);
       hold_reset = 1'b0;
-      wait_cycles(16);
-      check_equal("mbist_done before start", mbist_done_q, 0);
-      check_equal("mbist_fail before start", mbist_fail_q, 0);
+      wait_cycles(40);
+      check_equal($sformatf("%s: mbist_done before start", label), mbist_done_q, 0);
+      check_equal($sformatf("%s: mbist_fail before start", label), mbist_fail_q, 0);
       bist_requests++;
       start = cycle;
       while (!mbist_done_q) begin
         @(negedge clk);
-        if (cycle - start > 60000) begin
-          abort("mbist_done not raised");
+        if (cycle - start > 2 * BIST_DONE_EDGE) begin
+          abort($sformatf("%s: mbist_done not raised", label));
         end
       end
-      note($sformatf("BIST done after %0d cycles", cycle - start));
-      check_equal("mbist_fail", mbist_fail_q, 0);
+      note($sformatf("%s: mbist_done rose at edge %0d after release, mbist_fail %0d", label, edge_state[0] - 1,
+                     mbist_fail_q));
+      check_equal($sformatf("%s: edge after release at which mbist_done rises", label), edge_state[0] - 1,
+                  BIST_DONE_EDGE);
+      check_equal($sformatf("%s: mbist_fail as mbist_done rises", label), mbist_fail_q, faulty);
       wait_cycles(300);
-      check_equal("mbist_done held", mbist_done_q, 1);
-      check_equal("mbist_fail held", mbist_fail_q, 0);
+      check_equal($sformatf("%s: mbist_done held", label), mbist_done_q, 1);
+      check_equal($sformatf("%s: mbist_fail held", label), mbist_fail_q, faulty);
+    endtask
+
+    task faulty_pass(string target, int address, int position, bit value);
+      sram_fault::targets = '{target};
+      sram_fault::address = address;
+      sram_fault::position = position;
+      sram_fault::value = value;
+      bist_pass($sformatf("%s word %0d bit %0d stuck at %0d", target, address, position, value), 1'b1);
+      sram_fault::targets.delete();
+    endtask
+
+    // memory BIST clean and with a stuck cell in each SRAM alone, then a reset into functional mode
+    task run_bist();
+      watchdog_cycles = 40000;
+      note("BIST mode set while in reset");
+      set_config(8, 3);
+      bist_mode = 1'b1;
+      bist_pass("clean", 1'b0);
+
+      faulty_pass("g_bank[0]", 200, 101, 1'b0);
+      faulty_pass("g_bank[1]", 0, 0, 1'b1);
+      faulty_pass("g_bank[2]", 255, 127, 1'b0);
+      faulty_pass("g_bank[3]", 128, 64, 1'b1);
+      faulty_pass("u_pool_map", 37, 29, 1'b1);
 
       hold_reset = 1'b1;
       wait_cycles(4);
@@ -1271,6 +1295,7 @@ module quadrant_tb;
       hold_reset = 1'b0;
       wait_clear();
       check_equal("mbist_done after reset", mbist_done_q, 0);
+      check_equal("mbist_fail after reset", mbist_fail_q, 0);
       note("functional reset after BIST: cleared state and traffic");
       check_all("cleared after BIST");
 
