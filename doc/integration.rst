@@ -369,7 +369,8 @@ Known limits
 - The SRAMs are the kit's placeholder macros, with an abstract, a Liberty model at the typical corner and
   no layout. Their timing, their power, and every current and drop figure that includes them are
   estimates. DRC and LVS took them as their LEF pins, and the chip must supply their real layouts.
-- DRC ran on sampled windows, 36 of 121 at the partition and 141 of 704 at the top, and two more draws
-  at each level on the earlier layouts were clean too. How far the draws overlap is not known, so part of each die may be
-  unchecked. The kit has no LVS deck, so LVS traced the metal to the cells' pins and extracted no device.
+- DRC ran on sampled windows, 36 of 121 at the partition and 141 of 704 at the top, and four more draws
+  of each size on the release layouts were clean too. Which windows the draws share is not known, so part
+  of each die may be unchecked. The kit has no LVS deck, so LVS traced the metal to the cells' pins and
+  extracted no device.
 - The drop analysis is static. Peak shift current, and so the tester supply's margin, was not measured.

@@ -131,6 +131,15 @@ constraint files passed its check against the mode's own constraints at the slow
 files, the LEF and the Liberty views are byte for byte those written from the closure build, on which the
 run record Hand-off constraints at the typical and fast corners measured the other corners.
 
+More DRC windows
+----------------
+
+On the release build, ``signoff run ... --only drc --seed N`` drew four more samples at each level
+(seeds 2 to 5), each the size of the whole run's sample, 36 windows at the partition and 141 at the top.
+All eight passed with no judged marker. Markers in the rules that stock blocks break too numbered 28,586
+to 30,214 at the partition and 218,530 to 223,232 at the top. Which windows the draws share is not
+reported, so the part of each die that the deck has seen is not known.
+
 What was not checked, or only in part
 -------------------------------------
 
@@ -139,8 +148,9 @@ The reports' notes, in short:
 - Not applicable: ``frozen`` (no ECO freeze is configured), ``antenna`` (the kit has no antenna rules),
   ``rebuilt`` (no committed view is compared with a rebuilt one), and at the partition ``levels`` (it
   holds no hardened block).
-- DRC ran on sampled windows, 36 of 121 at the partition and 141 of 704 at the top. Markers in rules
-  that stock blocks break too are not judged (25,005 at the partition, 223,537 at the top).
+- DRC ran on sampled windows, 36 of 121 at the partition and 141 of 704 at the top, and on four more
+  draws of each size after the run. Markers in rules that stock blocks break too are not judged (25,005
+  at the partition, 223,537 at the top, in the whole runs).
 - The SRAMs are black boxes with no layout. DRC and LVS took them as their LEF pins, and their timing,
   power and the drop that includes them are estimates.
 - LVS traced metal and vias to the cells' pins and extracted no device, since the kit has no LVS deck.
