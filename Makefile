@@ -112,7 +112,7 @@ $(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp $$($$*_GDS)
 # the bumps' feed points: in the top's sign-off configuration from its routed grid, and for the
 # flow's own estimate from its floorplan, at the slow corner's supply
 power-sources: $(BUILD)/lamprey/final.odb scripts/bump_sources.py
-	$(KLAYOUT_PYTHON) scripts/bump_sources.py --def $(BUILD)/lamprey/final.def --config signoff/lamprey.toml
+	$(KLAYOUT_PYTHON) scripts/bump_sources.py --def $(BUILD)/lamprey/final.def --config signoff/lamprey_common.toml
 
 $(BUILD)/lamprey/bumps_VDD.vsrc: $(BUILD)/lamprey/floorplan.odb scripts/bump_sources.py
 	$(KLAYOUT_PYTHON) scripts/bump_sources.py --def $(BUILD)/lamprey/floorplan.def --vsrc $(BUILD)/lamprey/bumps --volts 0.63
