@@ -111,30 +111,37 @@ falls, and falls within 4 ``clk_reg`` cycles after it. The next request may rise
 An unmapped address reads 0 and ignores writes. The port reacts to the level of ``reg_req``, so a request
 still high when a register reset ends is served again.
 
-======== ================= ====== ========= ==============================================================
-address  name              access reset     meaning
-======== ================= ====== ========= ==============================================================
+======== ================= ====== ========== ==============================================================
+address  name              access reset      meaning
+======== ================= ====== ========== ==============================================================
 0x00     ``ID``            R      0x4C530001 identification
-0x01     ``TICK_PERIOD``   RW     99999     [19:0] cycles a tick minus 1, values under 255 act as 255
-0x02     ``HALF_LIFE``     RW     99        [15:0] ticks an epoch minus 1
-0x03     ``FILTER_WINDOW`` RW     8         [5:0] coincidence window in ticks
-0x04     ``DECAY_SHIFT``   RW     3         [2:0] patch half-life of ``2**k`` ticks
-0x05     ``SAL_THRESHOLD`` RW     16        [15:0] least saliency of a winner
-0x06     ``GAIN``          RW     8         [4:0] tracker gain in sixteenths, values over 16 act as 16
-0x08     ``DROP_COUNT_0``  R      0         [15:0] words dropped on lane 0, saturating; sensor reset clears it
-0x09     ``DROP_COUNT_1``  R      0         the same for lane 1
-0x0A     ``DROP_COUNT_2``  R      0         the same for lane 2
-0x0B     ``DROP_COUNT_3``  R      0         the same for lane 3
-0x0C     ``FRAME_COUNT``   R      0         [31:0] frames whose four packets have been sent
-0x0D     ``BIST_STATUS``   R      0         [0] done, [1] fail, [6:2] fail of top and quadrants 0 to 3
-0x10     ``WIN_POS_0``     R      0x0000    [7:0] row, [15:8] column of window 0's origin in pixels
-0x11     ``WIN_POS_1``     R      0xE000    the same for window 1
-0x12     ``WIN_POS_2``     R      0x00E0    the same for window 2
-0x13     ``WIN_POS_3``     R      0xE0E0    the same for window 3
-======== ================= ====== ========= ==============================================================
+0x01     ``TICK_PERIOD``   RW     99999      [19:0] cycles a tick minus 1, values under 255 act as 255
+0x02     ``HALF_LIFE``     RW     99         [15:0] ticks an epoch minus 1
+0x03     ``FILTER_WINDOW`` RW     8          [5:0] coincidence window in ticks
+0x04     ``DECAY_SHIFT``   RW     3          [2:0] patch half-life of ``2**k`` ticks
+0x05     ``SAL_THRESHOLD`` RW     16         [15:0] least saliency of a winner
+0x06     ``GAIN``          RW     8          [4:0] tracker gain in sixteenths, values over 16 act as 16
+0x08     ``DROP_COUNT_0``  WC     0          [15:0] words dropped on lane 0 since the later of the last write
+                                             to this address and the last sensor reset, saturating at 0xFFFF
+0x09     ``DROP_COUNT_1``  WC     0          the same for lane 1
+0x0A     ``DROP_COUNT_2``  WC     0          the same for lane 2
+0x0B     ``DROP_COUNT_3``  WC     0          the same for lane 3
+0x0C     ``FRAME_COUNT``   R      0          [31:0] frames whose four packets have been sent
+0x0D     ``BIST_STATUS``   R      0          [0] done, [1] fail, [6:2] fail of top and quadrants 0 to 3
+0x10     ``WIN_POS_0``     R      0x0000     [7:0] row, [15:8] column of window 0's origin in pixels
+0x11     ``WIN_POS_1``     R      0xE000     the same for window 1
+0x12     ``WIN_POS_2``     R      0x00E0     the same for window 2
+0x13     ``WIN_POS_3``     R      0xE0E0     the same for window 3
+======== ================= ====== ========== ==============================================================
 
-A drop counter is read in the core domain through a synchronizer, so it may lag the sensor side by a few
-cycles.
+Access WC means that a read has no effect and a write of any data clears the register. The clear is new in
+release 1.1; in release 1.0 these four addresses ignore writes. A count is kept on the lane's ``clk_sensor``
+side and read in the core domain through a synchronizer. A read includes every word dropped at least 4
+``clk_core`` cycles before its access and none dropped after it. The clear reaches the sensor side 2 to 4
+``clk_sensor`` cycles after the write's access: words dropped before then are cleared, and words dropped from
+then on are counted. Only the core sees the register port's accesses, so these figures are in core cycles
+after the access, which follows the rise of ``reg_req`` by two or three ``clk_core`` cycles once the request
+has crossed.
 
 Requests that meet
 ------------------
@@ -167,4 +174,31 @@ lane word after a core reset                 held in the FIFO until the SRAM cle
 register request during a core reset         acknowledged after the core's SRAM clear ends
 stream after a core reset                    ``m_axis_tvalid`` low until the first frame's window 0 is
                                              assembled
+clear of a drop count and a drop on that     order free within a window: a word dropped in the 4
+lane in the same cycle                       ``clk_sensor`` cycles after the write's access may be cleared
+                                             or counted; every later one is counted, every earlier one
+                                             cleared. A drop in the sensor cycle that applies the clear is
+                                             counted after it
+clear of a saturated drop count              the count restarts from 0 and counts again up to 0xFFFF
+clear and read of one drop count in          the read returns the words dropped since the clear took effect,
+successive requests                          since the new count has crossed to the core 18 ``clk_core``
+                                             cycles after the write's access and the next access comes at
+                                             least 38 later
+clear of a drop count during a sensor        the count reads 0 while the reset lasts and counts from the
+reset, or in the first cycle after it ends   fourth ``clk_sensor`` cycle after release, as after any sensor
+                                             reset; the clear adds nothing
+clear of a drop count during a core reset    the write waits and is served after the core's SRAM clear, like
+                                             any register request
+clear of a drop count in flight when a       performed again after the SRAM clear, and acknowledged then, if
+core reset starts                            the reset came before the port had taken the core's done level
+                                             (up to one ``clk_reg`` cycle after the access), so words dropped
+                                             during the reset are cleared too; otherwise done once
+clear of a drop count in the first cycle     served normally once the core's SRAM clear has ended
+after a core reset ends
+clear of a drop count during a register      done if its access reached the core before the reset; a request
+reset, or in the first cycle after one       held over the reset is served again, so the clear is done twice;
+                                             a clear in the first cycle after the reset is served normally,
+                                             after the synchronizer's two cycles
+second clear of one lane while the first is  merged with the first, so up to 6 words dropped between them may
+still in its request phase                   remain counted; the register port's timing never allows it
 =========================================== ================================================================

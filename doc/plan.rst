@@ -262,6 +262,74 @@ The register port is a four-phase request and acknowledge handshake on ``clk_reg
 ``clk_core`` through a two-stage synchronizer, the register file in the core domain performs the access,
 and the acknowledge crosses back. A register write has taken effect in the core when ``reg_ack`` rises.
 
+Drop count clear
+~~~~~~~~~~~~~~~~
+
+From release 1.1 a register write to ``DROP_COUNT_L`` clears lane ``L``'s count, whatever the data. The
+count stays where release 1.0 keeps it, a 16-bit saturating binary counter with a Gray copy on the FIFO's
+write side in ``clk_sensor``, because only that side sees every drop, and a core reset alone must leave
+the count as it is. The clear therefore crosses from ``clk_core`` to ``clk_sensor``.
+
+The crossing is a four-phase handshake for each lane. The register file turns the write's access into a
+one-cycle clear strobe for the lane, which sets a clear-wanted flag in the core. The core raises its request
+level while the flag is set and the synchronized acknowledge is low, and clears both the flag and the request
+only in a cycle where the acknowledge is high while the request is high. A strobe in that cycle keeps the
+flag set, so its clear follows once the acknowledge has fallen. On the sensor side the request passes a
+two-stage synchronizer without reset and is delayed once more into a seen flag. The cycle where the
+synchronized request is high and the seen flag is still low clears the count. The seen flag is delayed once
+more into the acknowledge level, which crosses back through a two-stage synchronizer cleared by the core
+reset. A drop in the clearing cycle is counted after the clear, so the count restarts at 1. The clear takes
+precedence over the hold at 0xFFFF. The new flops are scan flops, stitched into the top's four chains.
+
+The clear makes the Gray copy jump by several bits at once, which the core's synchronizers could sample
+half done. No read can see that, because of the register port's timing. The jump has passed the core's
+synchronizers 18 cycles after the write's access, and the next access comes at least 53 cycles after it, or
+38 when a register reset re-serves a request held over it. The bench asserts that gap after every clear.
+The jump of a sensor reset is hidden as in release 1.0, since the core reads 0 while the synchronized
+``sensor_up`` flag is low.
+
+================================== =======================================================================
+step, counted from the write's     ``clk_core`` cycles, worst case
+access
+================================== =======================================================================
+clear-wanted flag set              1
+request level high                 2
+count cleared on the sensor side   15, which is 2 to 4 ``clk_sensor`` cycles after the access
+new count in the core's            18
+synchronizers
+acknowledge level high             19
+acknowledge synchronized, flag     23
+and request cleared
+handshake ended, acknowledge low   44
+in the core
+================================== =======================================================================
+
+The next register access comes at least 53 ``clk_core`` cycles after a write's access, because the done
+level must cross to ``clk_reg`` and back before the next request can start, so a read in the request after a
+clear always returns the words dropped since the clear. A second clear of the same lane that reaches the
+core while the first is still in its request phase is merged with it. This cannot happen with the register
+port's timing, and if it did the count would hold up to the drops of one handshake (at most 6 words) that
+the second clear should have removed. A second clear during the return phase, which a register reset can
+bring about, waits for it and is then performed in full.
+
+A reset of one domain alone during a clear:
+
+- Sensor reset: the count is cleared by the reset itself and held at 0 until the domain runs again. The
+  seen flag and the acknowledge have no reset and keep following the request, so the handshake finishes
+  while the reset lasts, and a request that rises during the reset or in the first cycle after it, while
+  ``sensor_up`` is still low, clears nothing more.
+- Core reset: the clear-wanted flag, the request level and the acknowledge synchronizer reset. A clear
+  whose request has not reached the sensor side is lost, one that has is done. A falling request clears
+  nothing, and the core raises no new request until the old acknowledge has fallen. No write can reach
+  the core during its reset or the SRAM clear that follows, and a lost handshake has settled within 44
+  cycles, long before the clear ends. As for every write, a clear whose done level had not yet reached the
+  register port when the core reset came is performed again once the SRAM clear has ended, and
+  ``reg_ack`` rises only then. The count then holds the words dropped from that second clear on, and the
+  words dropped during the reset and the SRAM clear are lost from it.
+- Register reset: as for every write, the clear is done if its access reached the core before the reset.
+  A request held high over the reset is served again after it, so the clear is performed a second time,
+  at least 38 cycles after the first access.
+
 Clocking
 --------
 
