@@ -11,6 +11,12 @@ synth = "$build/lamprey/synth/netlist.v"
 def = "$build/lamprey/final.def"
 gds = "$build/lamprey/final.gds"
 
+# lane fifo pointers and drop count
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_fifo*.write_gray*", "u_lane_fifo*.read_gray*", "u_lane_fifo*.drop_gray*"]
+reason = "Gray-coded write and read pointers and drop count, one bit changing at a time"
+
 # the project's own checks, each seen to fail on damage that a regression could cause
 [[fault]]
 name = "stream_valid_without_reset"
