@@ -39,6 +39,7 @@ lamprey_VIEWS := $(BUILD)/quadrant/views/quadrant.lef $(BUILD)/quadrant/views/qu
 lamprey_SUPPLY := $(BUILD)/lamprey/bumps_VDD.vsrc $(BUILD)/quadrant/reports/final_power.txt
 
 include tools/flow.mk
+include tools/eco.mk
 include mk/ci.mk
 include tools/sim.mk
 
@@ -48,6 +49,7 @@ include tools/sim.mk
 .PHONY: cts-quadrant route-quadrant eco-quadrant final-quadrant gds-quadrant
 .PHONY: cts-lamprey route-lamprey eco-lamprey final-lamprey gds-lamprey views-lamprey
 .PHONY: handoff pictures signoff-layout power-sources
+.PHONY: eco-rtl eco-synth eco-layout
 
 synth-quadrant: $(BUILD)/quadrant/synth/netlist.v
 floorplan-quadrant: $(BUILD)/quadrant/floorplan.odb
@@ -213,6 +215,7 @@ $(BUILD)/macros/fakeregfile_128x64.lef: $(LEF_DIR)/fakeregfile_128x64.lef
 
 # own checks of the routed levels
 CHECKS ?= $(BUILD)/checks
+TOP_DIR ?= $(BUILD)/lamprey
 CHECK_JOBS := 4
 OWN_CHECKS := scan-shift-sim bist-netlist-sim flat-timing level-figures
 SRAM_LIBS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(LIB_DIR)/$(macro).lib)
@@ -220,20 +223,20 @@ SRAM_LIBS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$
 .PHONY: own-checks $(OWN_CHECKS)
 
 scan-shift-sim:
-	python3 -B scripts/scan_shift_sim.py --build $(BUILD) --out $(CHECKS)/scan_shift_sim --work $(CHECKS)/netlist_sim \
-	  --libs '$(CELL_LIBS)' --macro-libs '$(SRAM_LIBS)' --jobs $(CHECK_JOBS)
+	python3 -B scripts/scan_shift_sim.py --build $(BUILD) --top-dir $(TOP_DIR) --out $(CHECKS)/scan_shift_sim \
+	  --work $(CHECKS)/netlist_sim --libs '$(CELL_LIBS)' --macro-libs '$(SRAM_LIBS)' --jobs $(CHECK_JOBS)
 
 bist-netlist-sim:
-	python3 -B scripts/bist_netlist_sim.py --build $(BUILD) --out $(CHECKS)/bist_netlist_sim --work $(CHECKS)/netlist_sim \
-	  --libs '$(CELL_LIBS)' --jobs $(CHECK_JOBS)
+	python3 -B scripts/bist_netlist_sim.py --build $(BUILD) --top-dir $(TOP_DIR) --out $(CHECKS)/bist_netlist_sim \
+	  --work $(CHECKS)/netlist_sim --libs '$(CELL_LIBS)' --jobs $(CHECK_JOBS)
 
 flat-timing:
-	python3 -B scripts/flat_timing.py --build $(BUILD) --out $(CHECKS)/flat_timing \
+	python3 -B scripts/flat_timing.py --build $(BUILD) --top-dir $(TOP_DIR) --out $(CHECKS)/flat_timing \
 	  --libs '$(CELL_LIBS)' --macro-libs '$(SRAM_LIBS)' --jobs $(CHECK_JOBS)
 
 level-figures: $(BUILD)/macros/fakeregfile_128x64.lef
-	python3 -B scripts/level_figures.py --build $(BUILD) --out $(CHECKS)/level_figures --libs '$(CELL_LIBS)' \
-	  --quadrant-libs '$(call macro_libs,quadrant)' --lamprey-libs '$(call macro_libs,lamprey)' \
+	python3 -B scripts/level_figures.py --build $(BUILD) --top-dir $(TOP_DIR) --out $(CHECKS)/level_figures \
+	  --libs '$(CELL_LIBS)' --quadrant-libs '$(call macro_libs,quadrant)' --lamprey-libs '$(call macro_libs,lamprey)' \
 	  --tech-lef $(TECH_LEF) --cell-lefs '$(CELL_LEFS)' --quadrant-lefs '$(call macro_lefs,quadrant)' \
 	  --lamprey-lefs '$(call macro_lefs,lamprey)' --jobs $(CHECK_JOBS)
 
@@ -254,38 +257,47 @@ own-checks:
 	echo "$$passed passed, $$failed failed" | tee $(CHECKS)/summary; \
 	[ $$failed -eq 0 ]
 
-# whole sign-off: both levels to GDS, the sign-off command at each level, partition first, then the shift
-# power configuration of each, then the project's own checks. The top finds the partition's whole run
-# under the partition's name. Every step runs even when one before it fails, and the summary names each.
-# A whole run passes only on SIGNOFF PASS, since the command also ends without error on an open item;
-# a shift run passes when none of its checks failed or stayed open. RELEASE=1 runs each level's whole
-# sign-off at the release bars, with the faults that need a full layout; the shift runs keep their
-# two groups, which the release bars do not take.
+# the same checks and the four-state reset check on the eco's top and rtl, beside the unchanged partition
+.PHONY: own-checks-eco
+own-checks-eco: eco-rtl
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS='$(OWN_CHECKS) xcheck' CHECKS=$(CHECKS)/eco \
+	  TOP_DIR=$(ECO_BUILD) XCHECK_RTL_ROOT=$(ECO_BUILD) XCHECK_DIR=$(CHECKS)/eco/xcheck
+
+# whole sign-off: both levels of release 1.0 to GDS and the ECO of release 1.1 on the top, then the sign-off
+# command on each, in both power configurations, and the project's own checks on both tops. The partition runs
+# first, since the two tops find its whole run under its name. The two tops' whole runs go one after the other,
+# because each takes most of the memory, with the shift power runs and the own checks beside them. Every step
+# runs even when one before it fails, and the summary names each. RELEASE=1 runs each whole sign-off at the
+# release bars, with the faults that need a full layout; the shift runs keep their two groups, which the
+# release bars do not take.
 SIGNOFF_CORES ?= 8
 RELEASE ?=
 SIGNOFF := $(BUILD)/signoff
-signoff_steps := quadrant quadrant_shift lamprey lamprey_shift
+release_option = $(if $(RELEASE),--release)
+shift_options = -D workload=shift --only power,ir
+signoff_step = scripts/signoff_step.sh $(1) signoff/$(2).toml $(3) $(SIGNOFF) -D build=$(BUILD) $(4)
 
 .PHONY: signoff
 signoff: signoff-layout
-	@mkdir -p $(SIGNOFF)
+	@$(MAKE) --no-print-directory eco-layout
+	@rm -rf $(SIGNOFF) && mkdir -p $(SIGNOFF)
+	@{ $(call signoff_step,quadrant,quadrant,$(SIGNOFF_CORES),$(release_option)); echo $$? > $(SIGNOFF)/status.quadrant; } & \
+	{ $(call signoff_step,quadrant_shift,quadrant,2,$(shift_options)); echo $$? > $(SIGNOFF)/status.quadrant_shift; } & \
+	{ $(MAKE) --no-print-directory own-checks > $(SIGNOFF)/own_checks.log 2>&1; echo $$? > $(SIGNOFF)/status.own_checks; } & \
+	wait
+	@{ $(call signoff_step,lamprey,lamprey,$(SIGNOFF_CORES),$(release_option)); echo $$? > $(SIGNOFF)/status.lamprey; } & \
+	{ $(call signoff_step,lamprey_shift,lamprey,3,$(shift_options)); echo $$? > $(SIGNOFF)/status.lamprey_shift; } & \
+	{ $(MAKE) --no-print-directory own-checks-eco > $(SIGNOFF)/own_checks_eco.log 2>&1; echo $$? > $(SIGNOFF)/status.own_checks_eco; } & \
+	wait
+	@{ $(call signoff_step,lamprey_drop_clear,lamprey_drop_clear,$(SIGNOFF_CORES),$(release_option)); \
+	  echo $$? > $(SIGNOFF)/status.lamprey_drop_clear; } & \
+	{ $(call signoff_step,lamprey_drop_clear_shift,lamprey_drop_clear,4,$(shift_options)); \
+	  echo $$? > $(SIGNOFF)/status.lamprey_drop_clear_shift; } & \
+	wait
+	@cat $(SIGNOFF)/own_checks.log $(SIGNOFF)/own_checks_eco.log | grep -E '^(PASS|FAIL|[0-9]+ passed)' | sed 's/^/own checks: /'
 	@passed=0; failed=0; \
-	for step in $(signoff_steps); do \
-	  level=$${step%_shift}; options=; \
-	  [ $$step != $$level ] && options='-D workload=shift --only power,ir'; \
-	  [ $$step = $$level ] && [ -n "$(RELEASE)" ] && release=--release || release=; \
-	  start=$$(date +%s); \
-	  if signoff run signoff/$$level.toml -D build=$(BUILD) $$options $$release -j $(SIGNOFF_CORES) \
-	      --out $(SIGNOFF)/$$step > $(SIGNOFF)/$$step.log 2>&1 \
-	    && ! grep -Eq '^(FAIL|OPEN) ' $(SIGNOFF)/$$step.log \
-	    && { [ -n "$$options" ] || grep -q '^SIGNOFF PASS ' $(SIGNOFF)/$$step.log; }; then \
-	    passed=$$((passed + 1)); verdict=PASS; \
-	  else \
-	    failed=$$((failed + 1)); verdict=FAIL; \
-	  fi; \
-	  echo "$$verdict signoff $$step ($$(($$(date +%s) - start)) s, $(SIGNOFF)/$$step.log)"; \
-	  grep '^SIGNOFF ' $(SIGNOFF)/$$step.log | sed 's/^/  /'; \
+	for status in $(SIGNOFF)/status.*; do \
+	  if [ "$$(cat $$status)" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAIL $${status##*.}"; fi; \
 	done; \
-	if $(MAKE) --no-print-directory own-checks; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "$$passed passed, $$failed failed" | tee $(SIGNOFF)/summary; \
 	[ $$failed -eq 0 ]

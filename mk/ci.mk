@@ -10,7 +10,7 @@ comma := ,
 ci_function := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 ci_steps := lock quadrant-function lamprey-function quadrant-flow quadrant-equivalence \
-  quadrant-early quadrant-floorplan lamprey-synthesis lamprey-early
+  quadrant-early quadrant-floorplan lamprey-synthesis lamprey-early eco-function
 
 # $(call ci_step,NAME,STEPS THAT MUST HAVE PASSED,COMMAND)
 define ci_step
@@ -74,3 +74,9 @@ $(ci_dir)/lamprey-synthesis.result: $(ci_dir)/quadrant-flow.result
 $(ci_dir)/lamprey-early.result: $(ci_dir)/lamprey-synthesis.result
 	$(call ci_step,lamprey-early,lamprey-synthesis,signoff run signoff/lamprey.toml -D build=$(BUILD) \
 	  --early $(BUILD)/lamprey/synth/netlist.v -j $(CI_SIGNOFF_CORES) --out $(ci_dir)/signoff/lamprey.early)
+
+# release 1.1: the drop count clear, whose patched rtl and bench are copies that make writes
+$(ci_dir)/eco-function.result:
+	$(call ci_step,eco-function,,$(MAKE) --no-print-directory eco-rtl \
+	  && signoff run signoff/lamprey_drop_clear.toml -D build=$(BUILD) --only $(ci_function) \
+	  -j $(CI_SIGNOFF_CORES) --out $(ci_dir)/signoff/lamprey_drop_clear)

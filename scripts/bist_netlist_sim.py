@@ -85,6 +85,7 @@ def outcome(lines):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
+    parser.add_argument("--top-dir", help="the top's layout folder (default: BUILD/lamprey)")
     parser.add_argument("--out", required=True)
     parser.add_argument("--work", help="simulation builds, shared between the checks (default: --out)")
     parser.add_argument("--libs", required=True, help="the cell liberty files, space separated")
@@ -96,10 +97,11 @@ def main():
     results = Results()
     start = time.time()
     work = arguments.work or arguments.out
+    top_dir = arguments.top_dir or os.path.join(arguments.build, "lamprey")
     os.makedirs(arguments.out, exist_ok=True)
     os.makedirs(work, exist_ok=True)
     try:
-        paths = gate_sim.netlists(arguments.build, ["quadrant", "lamprey"])
+        paths = gate_sim.netlists([os.path.join(arguments.build, "quadrant"), top_dir])
         models = [os.path.join(arguments.models, name + ".sv") for name in MACROS]
         modules = netlist.read_modules(paths)
         cells = os.path.join(work, "cells.v")

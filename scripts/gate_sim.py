@@ -90,8 +90,8 @@ def run(command, log):
         raise SimError(f"{command[0]} failed ({result.returncode}), see {log}:\n  " + "\n  ".join(tail))
 
 
-def netlists(build_dir, levels):
-    paths = [os.path.join(build_dir, level, "final.v") for level in levels]
+def netlists(folders):
+    paths = [os.path.join(folder, "final.v") for folder in folders]
     for path in paths:
         if not os.path.exists(path):
             raise SimError(f"no netlist {path}")

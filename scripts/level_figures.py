@@ -36,11 +36,23 @@ def run(command, environment, log):
     return text
 
 
+# the timing script reads each level below one folder, so links there name the partition's and the top's
+def level_folders(arguments):
+    folder = os.path.join(arguments.out, "levels")
+    os.makedirs(folder, exist_ok=True)
+    for level in LEVELS:
+        link = os.path.join(folder, level)
+        if os.path.lexists(link):
+            os.remove(link)
+        os.symlink(os.path.abspath(arguments.folders[level]), link)
+    return folder
+
+
 def layout(arguments, level):
     macro_lefs = {"quadrant": arguments.quadrant_lefs, "lamprey": arguments.lamprey_lefs}[level]
     text = run(["openroad", "-no_splash", "-threads", "1", "-exit", os.path.join(SCRIPTS, "level_layout.tcl")],
                {"TECH_LEF": arguments.tech_lef, "CELL_LEFS": arguments.cell_lefs, "MACRO_LEFS": macro_lefs,
-                "DEF": os.path.join(arguments.build, level, "final.def")},
+                "DEF": os.path.join(arguments.folders[level], "final.def")},
                os.path.join(arguments.out, f"layout_{level}.log"))
     figures = {name: float(value) for name, value in re.findall(r"^figure (\w+) ([-\d.e]+)$", text, re.M)}
     channels = [(row, float(width), float(height), int(cells))
@@ -51,10 +63,10 @@ def layout(arguments, level):
     return figures, channels
 
 
-def clocks(arguments, level, corner, mode):
+def clocks(arguments, levels, level, corner, mode):
     macro_libs = {"quadrant": arguments.quadrant_libs, "lamprey": arguments.lamprey_libs}[level]
     text = run(["sta", "-no_splash", "-threads", "1", "-exit", os.path.join(SCRIPTS, "level_clocks.tcl")],
-               {"LEVEL": level, "BUILD_DIR": arguments.build, "CORNER": corner, "MODE": mode,
+               {"LEVEL": level, "BUILD_DIR": levels, "CORNER": corner, "MODE": mode,
                 "CELL_LIBS": arguments.libs, "MACRO_LIBS": macro_libs},
                os.path.join(arguments.out, f"clocks_{level}_{mode}_{corner}.log"))
     unread = re.search(r"^unread (\d+)(.*)$", text, re.M)
@@ -88,6 +100,7 @@ def chains(results, design, level):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
+    parser.add_argument("--top-dir", help="the top's layout folder (default: BUILD/lamprey)")
     parser.add_argument("--out", required=True)
     parser.add_argument("--libs", required=True, help="the cell liberty files of the slow corner")
     parser.add_argument("--quadrant-libs", required=True, help="the partition's sram liberty files")
@@ -103,11 +116,14 @@ def main():
     results = Results()
     start = time.time()
     os.makedirs(arguments.out, exist_ok=True)
+    arguments.folders = {"quadrant": os.path.join(arguments.build, "quadrant"),
+                         "lamprey": arguments.top_dir or os.path.join(arguments.build, "lamprey")}
     try:
+        levels = level_folders(arguments)
         sessions = [(level, corner, mode) for level in LEVELS for mode in CLOCK_MODES[level] for corner in CORNERS]
         with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
             layouts = {level: pool.submit(layout, arguments, level) for level in LEVELS}
-            timings = {session: pool.submit(clocks, arguments, *session) for session in sessions}
+            timings = {session: pool.submit(clocks, arguments, levels, *session) for session in sessions}
 
             # utilization, vt share and channels of the routed layouts
             shares = []
@@ -139,7 +155,7 @@ def main():
                           f"{100 * slvt / cells:.1f}% ({slvt:.0f} of {cells:.0f} cells of the top and four partitions)")
 
             # scan chains of each level in its final netlist
-            paths = [os.path.join(arguments.build, level, "final.v") for level in LEVELS]
+            paths = [os.path.join(arguments.folders[level], "final.v") for level in LEVELS]
             modules = netlist.read_modules(paths)
             libraries = arguments.libs.split() + arguments.quadrant_libs.split() + arguments.lamprey_libs.split()
             outputs = netlist.liberty_outputs([name for name in libraries if "CORNER" not in name])

@@ -10,16 +10,27 @@ if [ -z "${SIM:-}" ]; then
   exit 2
 fi
 
+# the rtl tree below XCHECK_RTL_ROOT, such as an eco's patched copy
+if ! rtl_root=$(cd "${XCHECK_RTL_ROOT:-$root}" && pwd) || [ ! -d "$rtl_root/rtl" ]; then
+  echo "xcheck: no rtl folder in ${XCHECK_RTL_ROOT:-$root}" >&2
+  exit 2
+fi
+bench=$rtl_root/tb/xcheck_tb.sv
+if [ ! -f "$bench" ]; then
+  echo "xcheck: no bench $bench" >&2
+  exit 2
+fi
+
 rm -rf "$work"
 mkdir -p "$work"
 cd "$root"
 
 # sources as the design file lists them, from a patched copy if asked
-rtl_root=$root
 if [ -n "$patch_file" ]; then
+  source_root=$rtl_root
   rtl_root=$work/tree
   mkdir -p "$rtl_root"
-  cp -r "$root/rtl" "$rtl_root/"
+  cp -r "$source_root/rtl" "$rtl_root/"
   if ! patch -d "$rtl_root" -p1 --quiet < "$root/$patch_file"; then
     echo "xcheck: $patch_file does not apply" >&2
     exit 2
@@ -34,7 +45,7 @@ files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]
   for file in $files; do
     echo "$rtl_root/$file"
   done
-  echo "$root/tb/xcheck_tb.sv"
+  echo "$bench"
 } > "$work/files.f"
 
 # shellcheck disable=SC2086
