@@ -78,3 +78,39 @@ S5   The top's window buffer fits a 40 to 50 um   medium   SRAMs only in R0, R18
      strip only turned by 90 degrees, which a              is 84 um of macro plus halos high, and the
      FinFET process does not allow                         die is derived from it
 ==== ============================================ ======== ============================================ ==========================================
+
+Review of the drop count clear
+------------------------------
+
+The plan of the drop count clear (the specification, section Top, Drop count clear) was reviewed before its
+RTL was written, against concrete cases: a clear meeting a drop, a clear at saturation, the Gray count
+jumping at a clear, and each reset alone in mid-clear. The plan was then fixed as below. The bench
+runs each clear test after a release 1.0 test in the same run (``+then=``), since sign-off allows twelve
+runs.
+
+==== ============================================ ======== ============================================ ==========================================
+case failing case                                 severity fix                                          covered by
+==== ============================================ ======== ============================================ ==========================================
+C1   A core reset while a clear's done level is   medium   The specification states that such a write   ``lamprey_tb`` test ``clear_reset_core``
+     still on its way to the register port: the            is performed again after the SRAM clear,
+     plan said the clear was lost or done, but             and what the count then holds
+     the port replays the write after the reset
+C2   A register reset over a held request serves  medium   The specification states the second clear    ``lamprey_tb`` test ``clear_reset_reg``
+     the clear twice, 38 to 40 cycles apart, and           and its gap; the core clears request and
+     the plan's acknowledge rule let the second            flag only while acknowledge and request are
+     strobe fall into the first handshake                  both high, and a strobe then keeps the flag
+C3   The register table gave ``DROP_COUNT_n`` as  low      Access written as WC (write clears)          ``lamprey_tb`` test ``clear_traffic`` and
+     read-only, so a write that clears had no                                                           ``registers``
+     access type
+C4   The planned read mask for the cycles of the  low      The mask is left out; the specification      ``lamprey_tb`` assertion on the access gap
+     Gray jump can never take effect, since the            derives the access gap (at least 53 cycles,  after every clear; the sign-off check
+     next access comes far later than the jump             38 with a re-served request) and the         ``crossings`` with the new crossing's
+     has settled                                           crossing's reason rests on it                reason
+C5   The new flops were left off the scan chains  low      They are scan flops, stitched into the       the scan shift simulation of the ECO's
+     and their reset state was not read in the             top's four chains; the four-state reset      final netlist; four-state reset check on
+     four-state check                                      check reads the four counts after reset      the patched RTL
+==== ============================================ ======== ============================================ ==========================================
+
+A clear in the cycle of a drop, a clear at 0xFFFF, a clear during a sensor reset and a clear in the first
+cycle after a sensor reset worked through the plan without a fault, and are covered by the tests
+``clear_drop``, ``clear_saturation``, ``clear_reset_sensor`` and ``clear_after_reset``.
