@@ -360,6 +360,22 @@ more optimistic (the top's inputs in setup at FF, with 245 ps of slack), and the
 they overstate is the partition's output hold at FF, 43.7 ps against 42.2 ps. The top's capture and shift
 files give the same slacks at every corner.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one behaviour: a register write to ``DROP_COUNT_n``, whatever its data, clears lane n's
+drop count (access WC in the interface, section Registers). The clear reaches the sensor side 2 to 4
+``clk_sensor`` cycles after the write's access, and a read in the next register request returns the words
+dropped since then. In release 1.0 these four addresses ignore writes. Firmware that never writes them sees
+no difference.
+
+The macro's pins, outline, partitions, SRAMs and supply grid are those of release 1.0. Its GDS, netlist,
+parasitics, LEF and Liberty views come from the ECO's layout (``build/lamprey_drop_clear/``, written by
+``make eco-layout``): the top holds 644 new cells in place of 438 old ones and 32 more scan flops, so the
+four top chains hold 1,230, 1,254, 1,232 and 1,228 flops, and a full load takes 1,254 shift cycles.
+The partition's views are release 1.0's. ``make handoff`` still writes release 1.0's views, and the
+figures above belong to release 1.0. Release 1.1 is not yet signed off (the README).
+
 Known limits
 ------------
 

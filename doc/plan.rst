@@ -530,6 +530,7 @@ Scan chains
 
 The requirements' quadrant of about 24,000 cells would have had about 5,000 flops and eight chains of
 about 625. The quadrant's 3,524 scan flops form eight chains of 440 and 441 flops. The top's own scan flops
-form four chains of 1,228. A top chain through a quadrant is that quadrant's chain plus two retiming
+form four chains of 1,228. In release 1.1 the drop count clear's 32 new flops join the chains of their
+nearest clock peers, which gives 1,230, 1,254, 1,232 and 1,228. A top chain through a quadrant is that quadrant's chain plus two retiming
 registers. The scan shift simulation of the final netlist needs 441 or 442 shift cycles for a chain through
 quadrants 1 to 3, and one more, 442 or 443, through quadrant 0 for its lockup latch.

@@ -12,7 +12,8 @@ and judged them again. Run 7 judged the closure layouts, built by the flow with 
 the ECO stage and the layout tool's noise cure switched off. Run 8 is ``make signoff`` from a fresh clone
 of the closure's commit; it rebuilt run 7's layouts and failed only the top's record check, whose figures
 were committed later. Run 9 is the release run, ``make signoff RELEASE=1`` from a fresh clone of the
-release commit; it rebuilt run 7's layouts again and signed off both levels at the release bars. Run 4's slacks come from the flow's own report, which put the top's setup 11 ps and
+release commit; it rebuilt run 7's layouts again and signed off both levels at the release bars. Run 10 is release 1.1's ECO on
+release 1.0's final top, judged by sign-off groups but not yet by a whole run. Run 4's slacks come from the flow's own report, which put the top's setup 11 ps and
 its hold 2 ps below sign-off's.
 
 === ========== ======== ================ ======== ======== ====== ======== ===== ============ ======================================
@@ -36,4 +37,5 @@ run level      commit   stage reached    WNS (ps) TNS (ps) hold   overflow DRC  
 8   lamprey    b998197  clean checkout   \+47     0        \+9.3  0        0     3,318        Whole sign-off from a clean checkout
 9   quadrant   690df24  release          \+93     0        \+10   0        0     2,749        Release 1.0
 9   lamprey    690df24  release          \+47     0        \+9.3  0        0     3,318        Release 1.0
+10  lamprey    7c33d5f  ECO, routed      \+65     0        \+9.5  0        0                  Release 1.1 ECO: drop count clear
 === ========== ======== ================ ======== ======== ====== ======== ===== ============ ======================================

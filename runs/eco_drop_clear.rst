@@ -1,0 +1,109 @@
+Release 1.1 ECO: drop count clear
+=================================
+
+Release 1.1 adds the drop count clear (the specification, section Top, Drop count clear) to release 1.0 as
+an ECO on the top's final database. The frozen RTL, flow and constraints are unchanged. The patch
+``eco/drop_clear/rtl.patch`` changes ``lane_fifo.sv``, ``reg_file.sv`` and ``lamprey.sv`` in a copy of the
+RTL, ``eco/drop_clear/tb.patch`` the bench, its model and the four-state check's bench. ``make eco-layout``
+synthesizes the patched copy as the frozen top is synthesized, brings the cones of the changed and new
+registers into release 1.0's final top, and places, stitches, repairs, routes and fills on that database.
+The layout below is commit 7c33d5f, built in the project's own build; a second build of the same stages in
+another folder gave the same DEF and netlist, byte for byte.
+
+Release 1.0 itself still rebuilds unchanged: a fresh clone of 690df24 and the build at 910f6d0 gave the
+same final DEFs, netlists, synthesized netlists and parasitics at both levels (SHA-256 of the top's final
+DEF b08ba982..., of the partition's 3ab0509d...).
+
+Cones and cells
+---------------
+
+The register list names the lane FIFOs' binary and Gray drop counts and the new clear registers. Their
+cones in the patched netlist hold 607 cells, and 32 registers are new (the clear flags, request and
+acknowledge levels and their synchronizers). The cones replace 438 cells of the old ones, which no other
+register reads. From the ECO's report:
+
+.. code-block:: text
+
+   registers listed: 160, changed 128, new 32
+   cells added: 644
+   cells removed: 438
+   cells resized: 2
+   cells moved: 0
+   fill removed: 2648
+   fill added: 1984
+   nets rerouted: 960
+   chain lengths: 1230 1254 1232 1228
+   gcell edges over capacity: 0 after the patch, 0 after the repair
+   design rule violations: 0
+
+The new cells are placed in the fill nearest to their loads, with every start cell locked. The new
+flops are scan flops and join the chain of their nearest clock peers, so the four top chains hold 1,228
+to 1,254 flops (2.1% apart). Sign-off's frozen check counts 1,408 rerouted nets, against the router's 960,
+since it also counts the nets of the removed cells.
+
+Timing
+------
+
+After the patch, setup at the slow corner fell from 47.69 to 36.56 ps on the path from
+``m_axis_tready`` into the window buffer's address. The input's budget is measured from the register
+nearest the mean clock arrival, and four new flops on a leaf of the tracker's clock moved that register.
+Two hold buffers on that path were swapped to a faster threshold voltage (``hold3852`` to SLVT,
+``hold4231`` to LVT), which are the two resized cells. Hold at the fast corner in shift and capture fell
+to 2.43 ps on scan paths into the new flops, and five hold buffers brought it to 10.25 ps.
+
+=============================================== ============== =========================
+figure, worst of every mode                     release 1.0    ECO
+=============================================== ============== =========================
+setup at SS (func and bist)                     +46.5 ps       +65.1 ps
+hold at FF (capture and shift)                  +9.32 ps       +9.46 ps
+flat setup, func SS (own check)                 +47.1 ps       +66.9 ps
+flat hold, capture and shift FF (own check)     +9.8 ps        +9.97 ps
+worst slew at SS, limit 0.32 ns                 passed         0.285 ns
+=============================================== ============== =========================
+
+The release 1.0 column is its release run; the ECO's setup and hold come from ``signoff run
+signoff/lamprey_drop_clear.toml --only frozen,equiv,slack,electrical,routing`` on the same layout. The
+first version of the repair stage left 34 pins over the slew limit at SS (up to 0.331 ns on cone cells),
+which that check failed; the stage now repairs slew and load, and fails if any miss remains.
+
+Sign-off groups run
+-------------------
+
+========================================================= ================================================
+groups                                                    result on the ECO layout
+========================================================= ================================================
+lock, design                                              pass
+bench, coverage, mutants (from a tree copy, lock left     bench 12 of 12 runs; lines 99.7%, branches
+out)                                                      99.4%; mutants 28 of 30 and 16 of 20
+frozen                                                    pass: ports, pins, pin order, outline and
+                                                          placement unchanged but the 438 removed cells
+equiv                                                     pass: 5,034 registers and 199 outputs proved
+                                                          against the patched netlist, ``scan_en`` at 0
+slack, electrical, routing                                pass
+crossings, structure, size, placement, macros, grid,      pass (antenna not applicable)
+clocks, sdc, constrained, exceptions
+own checks (``make own-checks-eco``)                      5 of 5: scan shift through every chain, BIST
+                                                          of all 24 SRAMs, flat timing, level figures,
+                                                          four-state reset check
+========================================================= ================================================
+
+Each own check was seen to fail on a bad copy of the ECO's layout: scan inputs swapped (scan shift and
+level figures), an SRAM's data bit tied low (BIST), a net's parasitics removed (flat timing), and the
+stream's valid register without reset (four-state check). The four-state check's new reads of
+``DROP_COUNT_n`` failed on an RTL copy whose drop count lost its sensor reset, which the release 1.0 bench
+passes.
+
+The six surviving mutants are those of release 1.0's top, renumbered (15 and 28 are release 1.0's 14 and
+27). Mutants of the clear logic by hand were caught, except changes that only move a drop within the four
+``clk_sensor`` cycles in which the specification lets a drop be cleared or counted, a lost strobe in the
+acknowledge cycle, which the register port's timing never allows, and the acknowledge synchronizer
+without its core reset, for which no stimulus was found.
+
+Not run
+-------
+
+The ECO configuration's whole sign-off (with drc, lvs, power, ir, corners, parasitics, gatesim, rtl,
+rebuilt, levels, goals, faults and record) had not finished when this record was written, and no
+``--release`` run has been made. IR drop after the ECO is therefore not measured. ``make signoff`` from a
+clean checkout, which rebuilds both levels and the ECO and runs every whole sign-off, has not been run for
+release 1.1.
