@@ -152,7 +152,8 @@ HANDOFF_CHECKS = $(CHECKS)/handoff_sdc
 handoff_level = $(firstword $(subst /, ,$(1)))
 handoff_views = $(filter %.lib,$($(call handoff_level,$(1))_VIEWS))
 handoff_check = $(HANDOFF_CHECKS)/$(subst /,_,$(1))
-handoff_run = $(call pnr_env,$(call handoff_level,$(1))) MODE=$(notdir $(1)) CHECK_ROLE=$(3) \
+handoff_env = $(if $(filter $(ECO_NAME),$(call handoff_level,$(1))),$(eco_env),$(call pnr_env,$(call handoff_level,$(1))))
+handoff_run = $(call handoff_env,$(1)) MODE=$(notdir $(1)) CHECK_ROLE=$(3) \
   HANDOFF_SDC=$(HANDOFF)/$(1).sdc.new HANDOFF_SLACK=$(call handoff_check,$(1)).slack \
   HANDOFF_REPORT=$(call handoff_check,$(1)).txt $(PNR) -exit $(2) > $(call handoff_check,$(1))_$(3).log 2>&1 \
   || { tail -25 $(call handoff_check,$(1))_$(3).log; exit 1; }
@@ -167,6 +168,42 @@ $(HANDOFF)/%.sdc: $$(BUILD)/$$(call handoff_level,$$*)/final.odb $$(call handoff
 	@$(call handoff_run,$*,scripts/check_handoff_sdc.tcl,own)
 	@$(call handoff_run,$*,scripts/check_handoff_sdc.tcl,written)
 	@cat $(call handoff_check,$*).txt
+	@mv $@.new $@
+
+# release 1.1's top from the ECO layout: the same files as the top's, under handoff/lamprey_drop_clear, with
+# the mode constraints written and checked on the ECO's database; the partition's are release 1.0's
+ECO_HANDOFF = $(HANDOFF)/$(ECO_NAME)
+eco_handoff_files = $(ECO_HANDOFF)/lamprey.gds $(ECO_HANDOFF)/lamprey.lef $(ECO_HANDOFF)/lamprey.v \
+  $(foreach corner,$(CORNERS),$(ECO_HANDOFF)/lamprey_$(corner).lib $(ECO_HANDOFF)/lamprey_$(corner).spef) \
+  $(foreach mode,$(MODES),$(ECO_HANDOFF)/$(mode).sdc)
+
+.PHONY: handoff-eco
+handoff-eco:
+	@$(MAKE) --no-print-directory eco-layout
+	@$(MAKE) --no-print-directory $(call handoff_files,quadrant) $(eco_handoff_files)
+	@echo "handoff: $(HANDOFF)/quadrant $(ECO_HANDOFF)"
+
+$(ECO_HANDOFF)/lamprey.gds: $(ECO_BUILD)/final.gds
+	@mkdir -p $(dir $@) && cp $< $@
+$(ECO_HANDOFF)/lamprey.lef: $(ECO_BUILD)/views/lamprey.lef
+	@mkdir -p $(dir $@) && cp $< $@
+$(ECO_HANDOFF)/lamprey.v: $(ECO_BUILD)/final.v
+	@mkdir -p $(dir $@) && cp $< $@
+$(ECO_HANDOFF)/lamprey_%.lib: $(ECO_BUILD)/views/lamprey_%.lib
+	@mkdir -p $(dir $@) && cp $< $@
+$(ECO_HANDOFF)/lamprey_%.spef: $(ECO_BUILD)/final_%.spef
+	@mkdir -p $(dir $@) && cp $< $@
+
+$(ECO_HANDOFF)/%.sdc: $(ECO_BUILD)/final.odb $(call handoff_views,lamprey/func) constraints/lamprey/%.sdc \
+  $(wildcard constraints/lamprey/*.sdc) flow/lib.tcl flow/lamprey/setup.tcl flow/stages/handoff_sdc.tcl \
+  scripts/check_handoff_sdc.tcl
+	@mkdir -p $(dir $@) $(HANDOFF_CHECKS)
+	@rm -f $(call handoff_check,$(ECO_NAME)/$*).slack $(call handoff_check,$(ECO_NAME)/$*).txt
+	@echo "$(ECO_NAME): handoff $*.sdc"
+	@$(call handoff_run,$(ECO_NAME)/$*,flow/stages/handoff_sdc.tcl,write)
+	@$(call handoff_run,$(ECO_NAME)/$*,scripts/check_handoff_sdc.tcl,own)
+	@$(call handoff_run,$(ECO_NAME)/$*,scripts/check_handoff_sdc.tcl,written)
+	@cat $(call handoff_check,$(ECO_NAME)/$*).txt
 	@mv $@.new $@
 
 # The written constraints keep the slow corner's reference registers. This measurement reads them at the
@@ -213,9 +250,10 @@ $(BUILD)/macros/fakeregfile_128x64.lef: $(LEF_DIR)/fakeregfile_128x64.lef
 	@! grep -q 'RECT 0.1 0 8.260 33.600' $@.new
 	@mv $@.new $@
 
-# own checks of the routed levels
+# own checks of the routed levels; the top's folder is set on the command line only (TOP_DIR=...), so that
+# a variable of that name in the environment cannot point the checks at another layout
 CHECKS ?= $(BUILD)/checks
-TOP_DIR ?= $(BUILD)/lamprey
+TOP_DIR = $(BUILD)/lamprey
 CHECK_JOBS := 4
 OWN_CHECKS := scan-shift-sim bist-netlist-sim flat-timing level-figures
 SRAM_LIBS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(LIB_DIR)/$(macro).lib)
