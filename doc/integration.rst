@@ -374,7 +374,13 @@ parasitics, LEF and Liberty views come from the ECO's layout (``build/lamprey_dr
 ``make eco-layout``): the top holds 644 new cells in place of 438 old ones and 32 more scan flops, so the
 four top chains hold 1,230, 1,254, 1,232 and 1,228 flops, and a full load takes 1,254 shift cycles.
 The partition's views are release 1.0's. ``make handoff`` still writes release 1.0's views, and the
-figures above belong to release 1.0. Release 1.1 is not yet signed off (the README).
+figures above belong to release 1.0. ``make handoff-eco`` writes release 1.1's top in the same form under
+``handoff/lamprey_drop_clear/`` (GDS, LEF, netlist, Liberty and parasitics at the three corners, and the
+four mode constraints, written on the ECO's database and read back alone with the same worst slacks as
+the modes' own constraints), beside the partition's release 1.0 views under ``handoff/quadrant/``. Read
+alone at SS, the written constraints give a worst setup slack of 62.6 ps and hold of 31.5 ps in the
+functional and BIST modes, and 264.3 and 31.5 ps in capture and shift (``make handoff-eco`` at commit
+59fbb26). What of release 1.1 is signed off is in the README.
 
 Known limits
 ------------
