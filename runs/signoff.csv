@@ -17,6 +17,24 @@ lamprey,setup_slack_ns,0.046513
 lamprey,synth_cells,15423
 lamprey,timed_endpoints,43348
 lamprey,wire_length_um,256252
+lamprey-drop-clear,bench_burst_end_ns,12057
+lamprey-drop-clear,bench_burst_start_ns,2059
+lamprey-drop-clear,bench_events_per_us,1000
+lamprey-drop-clear,bench_shift_end_ns,6080
+lamprey-drop-clear,bench_shift_start_ns,81
+lamprey-drop-clear,cell_area_um2,3346.21
+lamprey-drop-clear,core_area_um2,20202.5
+lamprey-drop-clear,die_area_um2,68124.8
+lamprey-drop-clear,excepted_endpoints,5700
+lamprey-drop-clear,exceptions,25
+lamprey-drop-clear,hold_slack_ns,0.009463
+lamprey-drop-clear,max_delays_ns,1
+lamprey-drop-clear,period_ns,1
+lamprey-drop-clear,power_mw,157.845
+lamprey-drop-clear,setup_slack_ns,0.065104
+lamprey-drop-clear,synth_cells,15531
+lamprey-drop-clear,timed_endpoints,43604
+lamprey-drop-clear,wire_length_um,265789
 quadrant,bench_events_per_kcycle,1000
 quadrant,bench_shift_end_ns,2003.5
 quadrant,bench_shift_start_ns,4.5
