@@ -133,7 +133,9 @@ says = "XCHECK stream control is unknown"
 [[fault]]
 name = "eco_register_unknown"
 patch = "tests/faults/eco_register_unknown.patch"
-command = "make build/lamprey_drop_clear/cones.tcl"
+# the frozen top's final database is taken as built (make -o): past 3 GB the fault's copy lacks the
+# top's earlier databases, and make would otherwise rebuild the top from synthesis to reach it
+command = "make -o build/lamprey/final.odb build/lamprey_drop_clear/cones.tcl"
 says = "matches no register of the new netlist"
 needs = ["build/lamprey/final.*", "build/lamprey_drop_clear/rtl/*", "build/lamprey_drop_clear/rtl.stamp", "build/lamprey_drop_clear/synth/*", "build/lamprey_drop_clear/synth.stamp"]
 
