@@ -13,7 +13,11 @@ the ECO stage and the layout tool's noise cure switched off. Run 8 is ``make sig
 of the closure's commit; it rebuilt run 7's layouts and failed only the top's record check, whose figures
 were committed later. Run 9 is the release run, ``make signoff RELEASE=1`` from a fresh clone of the
 release commit; it rebuilt run 7's layouts again and signed off both levels at the release bars. Run 10 is release 1.1's ECO on
-release 1.0's final top, judged by sign-off groups but not yet by a whole run. Run 4's slacks come from the flow's own report, which put the top's setup 11 ps and
+release 1.0's final top, judged by sign-off groups. Run 11 is the ECO's whole sign-off that recorded its
+figures; it failed only the levels check, since the partition's run beside it had not finished when it
+started. Run 12 is ``make signoff RELEASE=1`` from a fresh clone of c9aacb2, which signed off both levels
+of release 1.0 and failed the ECO's run in one fault, whose command rebuilt the top in sign-off's partial
+copy. Run 13 is the release 1.1 run from a fresh clone of aea6ba8. Run 4's slacks come from the flow's own report, which put the top's setup 11 ps and
 its hold 2 ps below sign-off's.
 
 === ========== ======== ================ ======== ======== ====== ======== ===== ============ ======================================
@@ -38,4 +42,11 @@ run level      commit   stage reached    WNS (ps) TNS (ps) hold   overflow DRC  
 9   quadrant   690df24  release          \+93     0        \+10   0        0     2,749        Release 1.0
 9   lamprey    690df24  release          \+47     0        \+9.3  0        0     3,318        Release 1.0
 10  lamprey    7c33d5f  ECO, routed      \+65     0        \+9.5  0        0                  Release 1.1 ECO: drop count clear
+11  lamprey    59fbb26  ECO sign-off     \+65     0        \+9.5  0        0     3,346        Release 1.1 ECO: drop count clear
+12  quadrant   c9aacb2  release          \+93     0        \+10   0        0     2,749        Release 1.1
+12  lamprey    c9aacb2  release          \+47     0        \+9.3  0        0     3,318        Release 1.1
+12  lamprey    c9aacb2  ECO release      \+65     0        \+9.5  0        0     3,346        Release 1.1
+13  quadrant   aea6ba8  release          \+93     0        \+10   0        0     2,749        Release 1.1
+13  lamprey    aea6ba8  release          \+47     0        \+9.3  0        0     3,318        Release 1.1
+13  lamprey    aea6ba8  ECO release      \+65     0        \+9.5  0        0     3,346        Release 1.1
 === ========== ======== ================ ======== ======== ====== ======== ===== ============ ======================================

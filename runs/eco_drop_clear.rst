@@ -99,11 +99,30 @@ The six surviving mutants are those of release 1.0's top, renumbered (15 and 28 
 acknowledge cycle, which the register port's timing never allows, and the acknowledge synchronizer
 without its core reset, for which no stimulus was found.
 
-Not run
--------
+Whole sign-off
+--------------
 
-The ECO configuration's whole sign-off (with drc, lvs, power, ir, corners, parasitics, gatesim, rtl,
-rebuilt, levels, goals, faults and record) had not finished when this record was written, and no
-``--release`` run has been made. IR drop after the ECO is therefore not measured. ``make signoff`` from a
-clean checkout, which rebuilds both levels and the ECO and runs every whole sign-off, has not been run for
-release 1.1.
+``signoff run signoff/lamprey_drop_clear.toml --record`` at commit 59fbb26 judged the same layout
+(the DEF's SHA-256 begins bfff9bfc) on six threads, beside the partition's release run on eight, and
+wrote the ECO's figures to ``runs/signoff.csv``. It passed 30 checks and failed one, ``levels``: it
+found no partition run of its own that had judged the partition's GDS, since the partition's run had
+not finished when it started. ``--only levels`` after that run passed. Of the goals, cells added (644,
+at most 703), nets rerouted (1,408, at most 1,598) and setup and hold in every mode passed. The two
+faults that need no full layout were caught; the four of the release were planted by hand in a copy of
+the project with its built files, where each own check passed before and printed the stated failure
+after (``FAIL shift top chain 0``, ``FAIL stuck bit``, ``FAIL flat hold func FF``, ``FAIL channel
+north``), and then by the release run (the run record Release 1.1).
+
+=============================================== ============== =========================
+figure                                          release 1.0    ECO
+=============================================== ============== =========================
+power in the burst (estimate)                   157.81 mW      157.84 mW
+static IR drop at that power (estimate)         0.96%          0.96% (6.75 mV)
+cell area without macros                        3,318 um2      3,346 um2
+placed cells                                    19,501         19,707
+wire length                                     256,252 um     265,789 um
+timed endpoints                                 43,348         43,604
+=============================================== ============== =========================
+
+The release 1.0 column is its release run. The drop of the shift configuration after the ECO is in the
+run record Release 1.1.
