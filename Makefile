@@ -235,7 +235,14 @@ FIGURES := doc/figures
 
 pictures:
 	@$(MAKE) --no-print-directory signoff-layout
-	@$(MAKE) --no-print-directory $(FIGURES)/quadrant.png $(FIGURES)/lamprey.png
+	@$(MAKE) --no-print-directory eco-layout
+	@$(MAKE) --no-print-directory $(FIGURES)/quadrant.png $(FIGURES)/lamprey.png $(FIGURES)/$(ECO_NAME).png
+
+# the ECO's cells over release 1.0's top: added cells red, the places of removed cells blue, from the DEFs
+$(FIGURES)/$(ECO_NAME).png: $(ECO_BUILD)/final.odb $(ECO_START)/final.odb scripts/eco_picture.py
+	@mkdir -p $(dir $@)
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py --start $(ECO_START)/final.def --eco $(ECO_BUILD)/final.def \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,lamprey),--lef $(lef)) --width 800 --output $@
 
 $(FIGURES)/%.png: $(BUILD)/%/final.odb scripts/layout_picture.tcl
 	@mkdir -p $(dir $@)

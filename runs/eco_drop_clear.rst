@@ -99,6 +99,10 @@ The six surviving mutants are those of release 1.0's top, renumbered (15 and 28 
 acknowledge cycle, which the register port's timing never allows, and the acknowledge synchronizer
 without its core reset, for which no stimulus was found.
 
+The figure ``doc/figures/lamprey_drop_clear.png``, drawn by ``make pictures`` from the final DEFs of the
+ECO and of release 1.0's top, shows the 644 added cells in red and the places of the 438 removed ones in
+blue.
+
 Whole sign-off
 --------------
 
