@@ -534,3 +534,77 @@ form four chains of 1,228. In release 1.1 the drop count clear's 32 new flops jo
 nearest clock peers, which gives 1,230, 1,254, 1,232 and 1,228. A top chain through a quadrant is that quadrant's chain plus two retiming
 registers. The scan shift simulation of the final netlist needs 441 or 442 shift cycles for a chain through
 quadrants 1 to 3, and one more, 442 or 443, through quadrant 0 for its lockup latch.
+
+Compact top
+-----------
+
+Release 1.2 is a derivative of the top that recovers the area of the strip. Its function, ports,
+registers, clocks, modes and targets are those of release 1.1, drop count clear included, and its top module
+is still ``lamprey``, so that its views replace release 1.1's at the chip. Two things change: the window
+buffer's memory and the top's outline. The partition is release 1.0's ``quadrant``, reused as built, with the
+same GDS, LEF, Liberty and netlist.
+
+Window buffer
+~~~~~~~~~~~~~
+
+The window buffer is built of two ``fakeram_256x64`` macros, one for each 64-bit half of the 128-bit word,
+in a wrapper ``sram_256x128_halves`` with the ports of ``sram_256x128``. Both halves take the same clock,
+address, chip enable and write enable, and the same BIST port select; the wrapper's BIST read check compares
+the joined 128-bit read data, so a missed read in either half sets the window buffer's ``bist_fail``. The
+change is a patch on release 1.1's RTL, applied to a copy, so that the released RTL and release 1.1's
+patches stay as they are. The top then has five 256x64 SRAMs and the level 25: four quadrants of five, and
+five at the top. In both power configurations each half counts at the requirements' estimate for a 256x64
+macro, 1.2 mW fully active and 0.05 mW in shift.
+
+Outline
+~~~~~~~
+
+Every top macro is now 16.72 x 42 um. The strip holds them upright in one row, with 6 um between the
+macros and each row of quadrants, as in release 1.0, so its height is 42 + 2 x 6 = 54 um, which is 25 rows
+of the 2.16 um grid that the floorplan snaps to. The die is then 217.512 um wide (two quadrants and a
+9.72 um channel, unchanged) and 2 x 108 + 54 = 270 um high: 58,728 um2, against release 1.0's 68,125 um2
+and the limit of 60,000 um2.
+
+The strip must hold the top's cells. Release 1.0's top synthesized to 2,579 um2 of standard cells, and its
+routed database holds 3,406 um2, taps, scan flops, clock trees, repair and hold buffers included (32% more).
+The derivative's logic is the same but for the address and enable fan-out to a second macro, so the plan
+takes the same 3,406 um2. The strip is 217.512 x 54 = 11,746 um2, of which the five macros cover 3,511 um2,
+and the channels between quadrants hold no rows (9.72 um is below the narrowest row that gets a tap). The
+top's cells then fill 41% of the strip outside the macros, against about a fifth in release 1.0, and about
+half once the 2.16 um placement halos around the macros are taken out as well. That leaves room to route:
+
+- All the top's horizontal wiring crosses the strip on M2, M4 and M6, since the quadrants block M1 to M6.
+  The 6 um bands above and below the macro row keep M2 and M4 tracks along the whole strip, and M6 runs over
+  the macros. The 128-bit buses stay local: the gather's write data and the map buffers' read data sit in
+  the gather channel between the two map buffers, and the window buffer's write and read data in the
+  channel between its two halves.
+- The dispatcher's four 32-bit lane buses run from the west edge to the lane zone, and the quadrant pins
+  that they and the gather reach lie on the quadrants' strip-facing edges, above and below the bands.
+- The north quadrants' pins over a macro reach the strip through the 6 um band between the macro and the
+  quadrant, as in release 1.0.
+
+The macros are placed from the data flow. The map buffers stand at the west as a facing pair around the
+gather channel (pins east and west), between the lanes and the middle of the strip, where the gather
+requests the quadrants' maps. The saliency map stands back to back with the window buffer's first half, and
+the two window-buffer halves face each other across the assembly and stream channel, toward the stream at
+the east edge. The lanes enter on the west edge; the stream and register port leave on the east edge.
+Only R0, R180, MX and MY are used, since the kit's fins and gates run one way over the whole die.
+
+Supply and drop
+~~~~~~~~~~~~~~~
+
+The grid is release 1.0's: rails, M5 and M6 straps in the strip, M7 straps over the die, an M8 and M9 mesh,
+and bumps at a 50 um pitch in a checkerboard. Over 217.5 x 270 um the bump grid has four columns and five
+rows, 20 bumps (10 of each rail) against 24 in release 1.0. Release 1.0's top dropped 0.96% in the burst and
+0.27% in shift. The derivative draws nearly the same current (two 256x64 halves count 2.4 mW where the
+256x128 counted 2.0 mW) through a sixth fewer bumps, so the drop should rise by about a fifth, to about
+1.2%, against the top's share of 2.0%. The sign-off's drop at both workloads decides.
+
+Timing
+~~~~~~
+
+Release 1.0's worst setup path ran from ``m_axis_tready`` to the window buffer's address. The address and
+chip enable now load two macros. The halves stand side by side, so the extra wire is about 20 um, and the
+repair may buffer the fan-out. Hold into the macros' address and data pins is repaired to the level's
+10 ps margin as before. The targets are release 1.1's: setup at SS with OCV and hold at FF in every mode,
+the port budgets, SLVT at most 32%, the four top chains within 10% of each other, and throughput.
