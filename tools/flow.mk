@@ -45,7 +45,7 @@ pnr_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
   CELL_LIBS='$(CELL_LIBS)' MACRO_LIBS='$(call macro_libs,$(1))' DONT_USE='$(DONT_USE)' \
   FLOW_SDC=$($(1)_SDC) NETLIST=$(BUILD)/$(1)/synth/netlist.v THREADS=$(THREADS)
 pnr = $(call pnr_env,$(1)) $(PNR) -exit flow/stages/$(2).tcl
-flow_scripts = flow/lib.tcl flow/$(1)/setup.tcl flow/stages/$(2).tcl
+flow_scripts = flow/lib.tcl flow/$(1)/setup.tcl $($(1)_FLOW) flow/stages/$(2).tcl
 
 # synthesis
 $(BUILD)/%/synth.stamp: FORCE
