@@ -40,6 +40,7 @@ lamprey_SUPPLY := $(BUILD)/lamprey/bumps_VDD.vsrc $(BUILD)/quadrant/reports/fina
 
 include tools/flow.mk
 include tools/eco.mk
+include tools/compact.mk
 include mk/ci.mk
 include tools/sim.mk
 
@@ -48,7 +49,7 @@ include tools/sim.mk
 .PHONY: synth-lamprey floorplan-lamprey place-lamprey check-lamprey lamprey-placed
 .PHONY: cts-quadrant route-quadrant eco-quadrant final-quadrant gds-quadrant
 .PHONY: cts-lamprey route-lamprey eco-lamprey final-lamprey gds-lamprey views-lamprey
-.PHONY: handoff pictures signoff-layout power-sources
+.PHONY: handoff pictures signoff-layout power-sources power-sources-compact
 .PHONY: eco-rtl eco-synth eco-layout
 
 synth-quadrant: $(BUILD)/quadrant/synth/netlist.v
@@ -114,7 +115,10 @@ $(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp $$($$*_GDS)
 # the bumps' feed points: in the top's sign-off configuration from its routed grid, and for the
 # flow's own estimate from its floorplan, at the slow corner's supply
 power-sources: $(BUILD)/lamprey/final.odb scripts/bump_sources.py
-	$(KLAYOUT_PYTHON) scripts/bump_sources.py --def $(BUILD)/lamprey/final.def --config signoff/lamprey_common.toml
+	$(KLAYOUT_PYTHON) scripts/bump_sources.py --def $(BUILD)/lamprey/final.def --config signoff/lamprey_bumps.toml
+
+power-sources-compact: $(BUILD)/lamprey_compact/final.odb scripts/bump_sources.py
+	$(KLAYOUT_PYTHON) scripts/bump_sources.py --def $(BUILD)/lamprey_compact/final.def --config signoff/lamprey_compact_bumps.toml
 
 $(BUILD)/lamprey/bumps_VDD.vsrc: $(BUILD)/lamprey/floorplan.odb scripts/bump_sources.py
 	$(KLAYOUT_PYTHON) scripts/bump_sources.py --def $(BUILD)/lamprey/floorplan.def --vsrc $(BUILD)/lamprey/bumps --volts 0.63
@@ -306,7 +310,7 @@ own-checks:
 .PHONY: own-checks-eco
 own-checks-eco: eco-rtl
 	@$(MAKE) --no-print-directory own-checks OWN_CHECKS='$(OWN_CHECKS) xcheck' CHECKS=$(CHECKS)/eco \
-	  TOP_DIR=$(ECO_BUILD) XCHECK_RTL_ROOT=$(ECO_BUILD) XCHECK_DIR=$(CHECKS)/eco/xcheck
+	  TOP_DIR=$(ECO_BUILD) XCHECK_DESIGN=designs/$(ECO_NAME).json XCHECK_DIR=$(CHECKS)/eco/xcheck
 
 # whole sign-off: both levels of release 1.0 to GDS and the ECO of release 1.1 on the top, then the sign-off
 # command on each, in both power configurations, and the project's own checks on both tops. The partition runs

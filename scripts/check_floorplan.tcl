@@ -8,11 +8,11 @@ source flow/$level/setup.tcl
 set utilization_target 0.56
 set utilization_tolerance 0.03
 set chain_spread 0.10
-set chain_count [dict get {quadrant 8 lamprey 4} $level]
+set chain_count [dict get {quadrant 8 lamprey 4} $top]
 set greatest_aspect 1.2
 set widest_channel 10.0
 set sram_orientations {R0 R180 MX MY}
-set pin_metals [dict get {quadrant {M3 M5} lamprey {M4 M6}} $level]
+set pin_metals [dict get {quadrant {M3 M5} lamprey {M4 M6}} $top]
 set quadrant_orientations {R0 MY MX R180}
 
 read_lef $::env(TECH_LEF)
@@ -222,7 +222,7 @@ foreach inst $macros {
 }
 
 # partitions in a 2 x 2 array, pin edges toward the strip, plain channels
-if {$level eq "lamprey"} {
+if {$top eq "lamprey"} {
   set names {}
   foreach inst $quadrants {
     dict set names [$inst getName] $inst
@@ -294,7 +294,7 @@ foreach bterm [$block getBTerms] {
       lappend sides "on $layer"
     }
   }
-  if {$level eq "lamprey" && $placed && [info exists strip]} {
+  if {$top eq "lamprey" && $placed && [info exists strip]} {
     set placed [expr {$y > [lindex $strip 0] && $y < [lindex $strip 1]}]
   }
   if {!$placed} {

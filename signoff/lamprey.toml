@@ -1,4 +1,4 @@
-include = ["signoff/lamprey.limits.toml", "signoff/lamprey_common.toml", "signoff/lamprey_$workload.toml"]
+include = ["signoff/lamprey.limits.toml", "signoff/lamprey_common.toml", "signoff/lamprey_bumps.toml", "signoff/lamprey_$workload.toml"]
 design = "designs/lamprey.json"
 
 [vars]

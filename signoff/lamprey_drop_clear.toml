@@ -1,4 +1,4 @@
-include = ["signoff/lamprey.limits.toml", "signoff/lamprey_common.toml", "signoff/lamprey_$workload.toml"]
+include = ["signoff/lamprey.limits.toml", "signoff/lamprey_common.toml", "signoff/lamprey_bumps.toml", "signoff/lamprey_$workload.toml"]
 name = "lamprey-drop-clear"
 design = "designs/lamprey_drop_clear.json"
 
@@ -127,7 +127,7 @@ max = 1598
 [[fault]]
 name = "stream_valid_without_reset"
 patch = "tests/faults/stream_valid_reset.patch"
-command = "make --no-print-directory eco-rtl && make xcheck XCHECK_RTL_ROOT=build/lamprey_drop_clear"
+command = "make --no-print-directory eco-rtl && make xcheck XCHECK_DESIGN=designs/lamprey_drop_clear.json"
 says = "XCHECK stream control is unknown"
 
 [[fault]]
