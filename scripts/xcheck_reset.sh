@@ -2,50 +2,69 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-patch_file=${1:-}
-work=${XCHECK_DIR:-$root/build/xcheck}
-
+usage="usage: xcheck_reset.sh --design FILE --work DIR [PATCH]"
+design=
+work=
+patch_file=
+while [ $# -gt 0 ]; do
+  case $1 in
+    --design) design=${2:-}; shift 2 ;;
+    --work) work=${2:-}; shift 2 ;;
+    -*) echo "$usage" >&2; exit 2 ;;
+    *) patch_file=$1; shift ;;
+  esac
+done
+if [ -z "$design" ] || [ -z "$work" ]; then
+  echo "$usage" >&2
+  exit 2
+fi
 if [ -z "${SIM:-}" ]; then
   echo "xcheck: SIM is not set; run it through make xcheck" >&2
   exit 2
 fi
+cd "$root"
 
-# the rtl tree below XCHECK_RTL_ROOT, such as an eco's patched copy
-if ! rtl_root=$(cd "${XCHECK_RTL_ROOT:-$root}" && pwd) || [ ! -d "$rtl_root/rtl" ]; then
-  echo "xcheck: no rtl folder in ${XCHECK_RTL_ROOT:-$root}" >&2
-  exit 2
-fi
-bench=$rtl_root/tb/xcheck_tb.sv
-if [ ! -f "$bench" ]; then
-  echo "xcheck: no bench $bench" >&2
+# the design file's sources all lie below one tree, such as a patched copy, which holds the bench too
+files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") || exit 2
+tree=
+for file in $files; do
+  prefix=${file%%rtl/*}
+  if [ "$prefix" = "$file" ] || { [ -n "$tree" ] && [ "$prefix" != "$tree" ]; }; then
+    echo "xcheck: $file does not lie below the rtl tree of the other sources of $design" >&2
+    exit 2
+  fi
+  tree=$prefix
+done
+tree=${tree:-./}
+bench=$tree/tb/xcheck_tb.sv
+if [ ! -d "$tree/rtl" ] || [ ! -f "$bench" ]; then
+  echo "xcheck: no rtl folder or bench in $tree" >&2
   exit 2
 fi
 
 rm -rf "$work"
 mkdir -p "$work"
-cd "$root"
+rtl_root=$(cd "$tree" && pwd)
 
-# sources as the design file lists them, from a patched copy if asked
+# a patched copy, if asked
 if [ -n "$patch_file" ]; then
-  source_root=$rtl_root
-  rtl_root=$work/tree
-  mkdir -p "$rtl_root"
-  cp -r "$source_root/rtl" "$rtl_root/"
-  if ! patch -d "$rtl_root" -p1 --quiet < "$root/$patch_file"; then
+  mkdir -p "$work/tree"
+  cp -r "$rtl_root/rtl" "$work/tree/"
+  if ! patch -d "$work/tree" -p1 --quiet < "$root/$patch_file"; then
     echo "xcheck: $patch_file does not apply" >&2
     exit 2
   fi
+  rtl_root=$(cd "$work/tree" && pwd)
 fi
 
-files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/lamprey.json) || exit 2
 {
   for file in models/*.sv; do
     echo "$root/$file"
   done
   for file in $files; do
-    echo "$rtl_root/$file"
+    echo "$rtl_root/rtl/${file#*rtl/}"
   done
-  echo "$bench"
+  echo "$root/$bench"
 } > "$work/files.f"
 
 # shellcheck disable=SC2086
