@@ -551,6 +551,9 @@ The window buffer is built of two ``fakeram_256x64`` macros, one for each 64-bit
 in a wrapper ``sram_256x128_halves`` with the ports of ``sram_256x128``. Both halves take the same clock,
 address, chip enable and write enable, and the same BIST port select; the wrapper's BIST read check compares
 the joined 128-bit read data, so a missed read in either half sets the window buffer's ``bist_fail``. The
+bench plants its stuck cell in every memory whose path holds ``u_window_buffer``, so in both halves at once,
+and cannot show a miss of one half alone. The BIST netlist simulation plants one bit in each SRAM of the
+final netlist in turn, each half on its own, and is the check of that. The
 change is a patch on release 1.1's RTL, applied to a copy, so that the released RTL and release 1.1's
 patches stay as they are. The top then has five 256x64 SRAMs and the level 25: four quadrants of five, and
 five at the top. In both power configurations each half counts at the requirements' estimate for a 256x64
@@ -559,28 +562,32 @@ macro, 1.2 mW fully active and 0.05 mW in shift.
 Outline
 ~~~~~~~
 
-Every top macro is now 16.72 x 42 um. The strip holds them upright in one row, with 6 um between the
-macros and each row of quadrants, as in release 1.0, so its height is 42 + 2 x 6 = 54 um, which is 25 rows
-of the 2.16 um grid that the floorplan snaps to. The die is then 217.512 um wide (two quadrants and a
-9.72 um channel, unchanged) and 2 x 108 + 54 = 270 um high: 58,728 um2, against release 1.0's 68,125 um2
-and the limit of 60,000 um2.
+Every top macro is now 16.72 x 42 um. The strip holds them upright in one row. With the 6 um that release
+1.0 leaves between the macros and each row of quadrants, it would be 42 + 2 x 6 = 54 um high, 25 steps of
+the 2.16 um grid that the floorplan snaps to. That strip was laid out first, and global routing left 113
+gcell edges one to three tracks over capacity, in the band under map buffer 1 and on M6 over it, where the
+gather's wires cross to the middle of the strip. One more step of the grid, 7.08 um on each side of the
+macro row, gives a strip of 56.16 um, and there global routing left one edge one track over, against two in
+release 1.0. The die is then 217.512 um wide (two quadrants and a 9.72 um channel, unchanged) and 2 x 108 +
+56.16 = 272.16 um high: 59,198 um2, against release 1.0's 68,125 um2 and the limit of 60,000 um2.
 
 The strip must hold the top's cells. Release 1.0's top synthesized to 2,579 um2 of standard cells, and its
 routed database holds 3,406 um2, taps, scan flops, clock trees, repair and hold buffers included (32% more).
 The derivative's logic is the same but for the address and enable fan-out to a second macro, so the plan
-takes the same 3,406 um2. The strip is 217.512 x 54 = 11,746 um2, of which the five macros cover 3,511 um2,
-and the channels between quadrants hold no rows (9.72 um is below the narrowest row that gets a tap). The
-top's cells then fill 41% of the strip outside the macros, against about a fifth in release 1.0, and about
-half once the 2.16 um placement halos around the macros are taken out as well. That leaves room to route:
+takes the same 3,406 um2. The strip is 217.512 x 56.16 = 12,215 um2, of which the five macros cover
+3,511 um2, and the channels between quadrants hold no rows (9.72 um is below the narrowest row that gets a
+tap). The top's cells then fill 39% of the strip outside the macros, against about a fifth in release 1.0,
+and about half once the 2.16 um placement halos around the macros are taken out as well. That leaves room
+to route:
 
 - All the top's horizontal wiring crosses the strip on M2, M4 and M6, since the quadrants block M1 to M6.
-  The 6 um bands above and below the macro row keep M2 and M4 tracks along the whole strip, and M6 runs over
-  the macros. The 128-bit buses stay local: the gather's write data and the map buffers' read data sit in
-  the gather channel between the two map buffers, and the window buffer's write and read data in the
+  The 7.08 um bands above and below the macro row keep M2 and M4 tracks along the whole strip, and M6 runs
+  over the macros. The 128-bit buses stay local: the gather's write data and the map buffers' read data sit
+  in the gather channel between the two map buffers, and the window buffer's write and read data in the
   channel between its two halves.
 - The dispatcher's four 32-bit lane buses run from the west edge to the lane zone, and the quadrant pins
   that they and the gather reach lie on the quadrants' strip-facing edges, above and below the bands.
-- The north quadrants' pins over a macro reach the strip through the 6 um band between the macro and the
+- The north quadrants' pins over a macro reach the strip through the band between the macro and the
   quadrant, as in release 1.0.
 
 The macros are placed from the data flow. The map buffers stand at the west as a facing pair around the
@@ -594,7 +601,7 @@ Supply and drop
 ~~~~~~~~~~~~~~~
 
 The grid is release 1.0's: rails, M5 and M6 straps in the strip, M7 straps over the die, an M8 and M9 mesh,
-and bumps at a 50 um pitch in a checkerboard. Over 217.5 x 270 um the bump grid has four columns and five
+and bumps at a 50 um pitch in a checkerboard. Over 217.5 x 272.2 um the bump grid has four columns and five
 rows, 20 bumps (10 of each rail) against 24 in release 1.0. Release 1.0's top dropped 0.96% in the burst and
 0.27% in shift. The derivative draws nearly the same current (two 256x64 halves count 2.4 mW where the
 256x128 counted 2.0 mW) through a sixth fewer bumps, so the drop should rise by about a fifth, to about
@@ -606,5 +613,12 @@ Timing
 Release 1.0's worst setup path ran from ``m_axis_tready`` to the window buffer's address. The address and
 chip enable now load two macros. The halves stand side by side, so the extra wire is about 20 um, and the
 repair may buffer the fan-out. Hold into the macros' address and data pins is repaired to the level's
-10 ps margin as before. The targets are release 1.1's: setup at SS with OCV and hold at FF in every mode,
+10 ps margin as before.
+
+Port budgets count from the register whose clock arrives nearest the mean. At the top alone that is one of
+the top's own registers, but in the flat timing across the hierarchy it can be a partition register, and on
+this outline it is one in ``u_quadrant1`` whose clock arrives 23 ps earlier at FF. A hold path from
+``m_axis_tready`` that meets the top's margin then misses in the flat reading, as on the first layout
+(-7.1 ps). Port hold must close from both references, so the ECO stage repairs the hold of that input as if
+its budget started 25 ps earlier, and then times it as specified again. The targets are release 1.1's: setup at SS with OCV and hold at FF in every mode,
 the port budgets, SLVT at most 32%, the four top chains within 10% of each other, and throughput.

@@ -32,9 +32,10 @@ proc place_macros {} {
     [find_macro $saliency_map] $saliency R0 \
     [find_macro [lindex $window_halves 0]] $window_low MY \
     [find_macro [lindex $window_halves 1]] $window_high R0]
+  # the row's bottom edge on the M4 pitch, or the SRAM pins miss their tracks
   set strip_top [expr {$north_row - $strip_halo}]
   foreach {inst x orientation} $row {
-    set y [expr {$strip_top - [microns [[$inst getMaster] getHeight]]}]
+    set y [expr {floor(($strip_top - [microns [[$inst getMaster] getHeight]]) / 0.048 + 1e-9) * 0.048}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
   }
