@@ -114,3 +114,68 @@ C5   The new flops were left off the scan chains  low      They are scan flops, 
 A clear in the cycle of a drop, a clear at 0xFFFF, a clear during a sensor reset and a clear in the first
 cycle after a sensor reset worked through the plan without a fault, and are covered by the tests
 ``clear_drop``, ``clear_saturation``, ``clear_reset_sensor`` and ``clear_after_reset``.
+
+Review of the compact top
+-------------------------
+
+The plan of the compact top (the specification, section Compact top) was reviewed against concrete cases
+on the routing and placement of the lower strip, the SRAM pins, the supply, the stream's timing, the BIST
+of the two halves and the top's scan chains. The cases were worked on release 1.0's routed top and on the
+derivative's first layout, built from the flow at commit ad6b26c. The timer was run on both final
+databases, the flat timing check was run again at FF in the functional mode on both layouts, and the
+project's own checks on the derivative (scan shift simulation, BIST netlist simulation, flat timing,
+level figures and the four-state reset check) were read. The sign-off command was not run on the
+derivative, so its drop figures below are the flow's own estimates, which rest on the requirements' SRAM
+power. Each fault below needs a change of the plan or the flow before the derivative is signed off.
+
+==== ============================================ ======== ============================================ ==========================================
+case failing case                                 severity fix                                          covered by
+==== ============================================ ======== ============================================ ==========================================
+C6   On the first layout the flat timing check    high     The top's hold repair also times the         flat timing check, hold at FF in func and
+     fails hold at FF in func and bist. From               core-clock input ports from the die's        bist, on the derivative's final netlist,
+     ``m_axis_tready``, ``m_axis_tvalid`` misses           reference, at the 10 ps margin, for example  and ``signoff run`` timing
+     by 7.13 ps and ``frame_end`` by 4.64 ps, and          in one hold pass of the ECO stage with the
+     the low half's address keeps +5.25 ps. The            flat reading. The specification states that
+     die's register nearest the mean clock                 port hold is closed from both references,
+     arrival, from which port budgets count, now           since any layout change can move the die's
+     lies in ``u_quadrant1`` and is 22.9 ps                reference into a partition.
+     earlier at FF than the top's own (183.3
+     against 206.3 ps), so the top's repair saw
+     +15.8 ps and added nothing. In release 1.0
+     both readings chose a top register, and the
+     worst flat hold from ``m_axis_tready`` was
+     +34.9 ps.
+C7   The bench plants its stuck cell (word 37,    medium   The simulation takes the top's SRAM count    BIST netlist simulation on the
+     bit 29) in every memory whose path contains           from the level (five in the derivative) and  derivative's final netlist (SRAM count, a
+     ``u_window_buffer``, so it lands in both              keeps one planted bit in each half. The      stuck bit in each half)
+     halves at once (word bits 29 and 93), and a           specification names it as the check that
+     read check over one half alone would pass             shows a miss in either half, since the
+     every bench run. The BIST netlist simulation          locked bench cannot.
+     plants one bit per instance and caught bit
+     52 in the high half and bit 25 in the low
+     half, but it plans four SRAMs at the top and
+     fails with 25 found against 24.
+==== ============================================ ======== ============================================ ==========================================
+
+The other concerns proved sound on the first layout. The 6 um bands carry the most wire at map buffer 1,
+where 92 and 96 of 125 M4 tracks and 59 and 60 of 93 M6 tracks cross a vertical cut below and above the
+macro, while M6 over the macros uses at most 270 of its 656 tracks. A partition has 267 signal pins on M5
+along its strip edge, and 492 of the four partitions' pins lie over a macro or its halo, so they reach the
+strip only through a band (310 in release 1.0). Global routing ended with 113 edges over capacity by one
+track each (none in release 1.0), the tightest spot at 104% in the south band under map buffer 1, and
+detailed routing ended with no violation. The strip keeps 6,117 um2 of rows, and the top's cells fill about
+49% of the rows in each zone, taps aside. The gather and window channels keep rows 15.68 um wide, above
+the 14 um that a row needs for its taps. Each macro has its 139 signal pins on one 42 um edge on M4 at a
+0.288 um pitch, west in R0 and east in MY, and the saliency map and the low half stand back to back with
+no pins on the abutting edges. The east edge holds its 246 ports on M4 at a 0.144 um pitch over 35.3 um.
+
+The bump grid has four columns and five rows, 20 bumps with 10 of each rail. The flow's drop estimate
+went from 1.55% to 1.61% on VDD and from 1.54% to 1.45% on VSS, so the plan's linear estimate of about
+1.2% in the burst is on the high side, and shift (0.27% in release 1.0) stays far below the top's share of
+2.0%. The path from ``m_axis_tready`` into the window buffer's address has +93.2 ps at SS in the top's
+timing (release 1.0 +47.7 ps), although one buffer drives address bit 7 to both halves (12.9 fF, 101 ps
+slew). Hold into the halves' pins from the top's registers is at least +14.5 ps at FF (release 1.0
++14.4 ps), and the halves' clocks arrive 2.5 ps apart at SS. The wrapper keeps the three flops of
+``sram_256x128``, so the top's four chains hold 1,236 flops each (release 1.0's 4,912 and release 1.1's 32), and the
+scan shift simulation passed on all 36 top chains. The die of 58,728 um2 leaves 1,272 um2 under the
+limit, which is two more steps of 2.16 um of strip (470 um2 each) should the bands need room.
