@@ -174,29 +174,40 @@ $(HANDOFF)/%.sdc: $$(BUILD)/$$(call handoff_level,$$*)/final.odb $$(call handoff
 	@cat $(call handoff_check,$*).txt
 	@mv $@.new $@
 
-# release 1.1's top from the ECO layout: the same files as the top's, under handoff/lamprey_drop_clear, with
-# the mode constraints written and checked on the ECO's database; the partition's are release 1.0's
+# release 1.1's top from the ECO layout and release 1.2's from the derivative's, each with the same files as
+# release 1.0's top under handoff/NAME; the partition's are release 1.0's
 ECO_HANDOFF = $(HANDOFF)/$(ECO_NAME)
-eco_handoff_files = $(ECO_HANDOFF)/lamprey.gds $(ECO_HANDOFF)/lamprey.lef $(ECO_HANDOFF)/lamprey.v \
-  $(foreach corner,$(CORNERS),$(ECO_HANDOFF)/lamprey_$(corner).lib $(ECO_HANDOFF)/lamprey_$(corner).spef) \
-  $(foreach mode,$(MODES),$(ECO_HANDOFF)/$(mode).sdc)
+COMPACT_HANDOFF = $(HANDOFF)/$(COMPACT)
+top_handoff_files = $(HANDOFF)/$(1)/lamprey.gds $(HANDOFF)/$(1)/lamprey.lef $(HANDOFF)/$(1)/lamprey.v \
+  $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/lamprey_$(corner).lib $(HANDOFF)/$(1)/lamprey_$(corner).spef) \
+  $(foreach mode,$(MODES),$(HANDOFF)/$(1)/$(mode).sdc)
+eco_handoff_files = $(call top_handoff_files,$(ECO_NAME))
 
-.PHONY: handoff-eco
+.PHONY: handoff-eco handoff-compact
 handoff-eco:
 	@$(MAKE) --no-print-directory eco-layout
 	@$(MAKE) --no-print-directory $(call handoff_files,quadrant) $(eco_handoff_files)
 	@echo "handoff: $(HANDOFF)/quadrant $(ECO_HANDOFF)"
 
-$(ECO_HANDOFF)/lamprey.gds: $(ECO_BUILD)/final.gds
-	@mkdir -p $(dir $@) && cp $< $@
-$(ECO_HANDOFF)/lamprey.lef: $(ECO_BUILD)/views/lamprey.lef
-	@mkdir -p $(dir $@) && cp $< $@
-$(ECO_HANDOFF)/lamprey.v: $(ECO_BUILD)/final.v
-	@mkdir -p $(dir $@) && cp $< $@
-$(ECO_HANDOFF)/lamprey_%.lib: $(ECO_BUILD)/views/lamprey_%.lib
-	@mkdir -p $(dir $@) && cp $< $@
-$(ECO_HANDOFF)/lamprey_%.spef: $(ECO_BUILD)/final_%.spef
-	@mkdir -p $(dir $@) && cp $< $@
+# the derivative's mode constraints are written and checked on its own database by the rule of both levels
+handoff-compact:
+	@$(MAKE) --no-print-directory compact-layout
+	@$(MAKE) --no-print-directory $(call handoff_files,quadrant) $(call top_handoff_files,$(COMPACT))
+	@echo "handoff: $(HANDOFF)/quadrant $(COMPACT_HANDOFF)"
+
+define top_handoff_rules
+$(HANDOFF)/$(1)/lamprey.gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(dir $$@) && cp $$< $$@
+$(HANDOFF)/$(1)/lamprey.lef: $(BUILD)/$(1)/views/lamprey.lef
+	@mkdir -p $$(dir $$@) && cp $$< $$@
+$(HANDOFF)/$(1)/lamprey.v: $(BUILD)/$(1)/final.v
+	@mkdir -p $$(dir $$@) && cp $$< $$@
+$(HANDOFF)/$(1)/lamprey_%.lib: $(BUILD)/$(1)/views/lamprey_%.lib
+	@mkdir -p $$(dir $$@) && cp $$< $$@
+$(HANDOFF)/$(1)/lamprey_%.spef: $(BUILD)/$(1)/final_%.spef
+	@mkdir -p $$(dir $$@) && cp $$< $$@
+endef
+$(foreach top,$(ECO_NAME) $(COMPACT),$(eval $(call top_handoff_rules,$(top))))
 
 $(ECO_HANDOFF)/%.sdc: $(ECO_BUILD)/final.odb $(call handoff_views,lamprey/func) constraints/lamprey/%.sdc \
   $(wildcard constraints/lamprey/*.sdc) flow/lib.tcl flow/lamprey/setup.tcl flow/stages/handoff_sdc.tcl \
@@ -214,6 +225,7 @@ $(ECO_HANDOFF)/%.sdc: $(ECO_BUILD)/final.odb $(call handoff_views,lamprey/func) 
 # typical and fast corners beside each mode's own constraints read there, and lists every slack that differs
 # by more than 1 ps. It fails only when a reading does not run or writes no report.
 HANDOFF_CORNERS := TT FF
+CORNERS_SUMMARY = $(HANDOFF_CHECKS)/corners/summary
 handoff_corner = $(HANDOFF_CHECKS)/corners/$(1)_$(2)_$(3)
 handoff_corner_run = $(call pnr_env,$(1)) MODE=$(2) CHECK_CORNER=$(3) CHECK_ROLE=$(4) \
   HANDOFF_SDC=$(HANDOFF)/$(1)/$(2).sdc HANDOFF_SLACK=$(call handoff_corner,$(1),$(2),$(3)).slack \
@@ -224,14 +236,21 @@ define handoff_corner_recipe
 	@$(call handoff_corner_run,$(1),$(2),$(3),own) || { tail -25 $(call handoff_corner,$(1),$(2),$(3))_own.log; exit 1; }
 	@$(call handoff_corner_run,$(1),$(2),$(3),written) || test -s $(call handoff_corner,$(1),$(2),$(3)).txt \
 	  || { tail -25 $(call handoff_corner,$(1),$(2),$(3))_written.log; exit 1; }
-	@cat $(call handoff_corner,$(1),$(2),$(3)).txt | tee -a $(HANDOFF_CHECKS)/corners/summary
+	@cat $(call handoff_corner,$(1),$(2),$(3)).txt | tee -a $(CORNERS_SUMMARY)
 
 endef
 
 .PHONY: handoff-corners
 handoff-corners: $(foreach level,quadrant lamprey,$(call handoff_files,$(level)))
-	@mkdir -p $(HANDOFF_CHECKS)/corners && rm -f $(HANDOFF_CHECKS)/corners/summary
+	@mkdir -p $(HANDOFF_CHECKS)/corners && rm -f $(CORNERS_SUMMARY)
 	$(foreach level,quadrant lamprey,$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner_recipe,$(level),$(mode),$(corner)))))
+
+# the same reading of release 1.2's top, with its summary beside release 1.0's
+.PHONY: handoff-corners-compact
+handoff-corners-compact: CORNERS_SUMMARY = $(HANDOFF_CHECKS)/corners/summary_compact
+handoff-corners-compact: $(call top_handoff_files,$(COMPACT))
+	@mkdir -p $(HANDOFF_CHECKS)/corners && rm -f $(CORNERS_SUMMARY)
+	$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner_recipe,$(COMPACT),$(mode),$(corner))))
 
 # pictures of the routed levels for the documents; the layout tool draws none, so OpenROAD does
 OPENROAD ?= openroad
@@ -275,9 +294,12 @@ scan-shift-sim:
 	python3 -B scripts/scan_shift_sim.py --build $(BUILD) --top-dir $(TOP_DIR) --out $(CHECKS)/scan_shift_sim \
 	  --work $(CHECKS)/netlist_sim --libs '$(CELL_LIBS)' --macro-libs '$(SRAM_LIBS)' --jobs $(CHECK_JOBS)
 
+# the derivative's window buffer is two SRAMs
+TOP_SRAMS = $(if $(filter $(COMPACT_BUILD),$(TOP_DIR)),5,4)
+
 bist-netlist-sim:
 	python3 -B scripts/bist_netlist_sim.py --build $(BUILD) --top-dir $(TOP_DIR) --out $(CHECKS)/bist_netlist_sim \
-	  --work $(CHECKS)/netlist_sim --libs '$(CELL_LIBS)' --jobs $(CHECK_JOBS)
+	  --work $(CHECKS)/netlist_sim --libs '$(CELL_LIBS)' --top-srams $(TOP_SRAMS) --jobs $(CHECK_JOBS)
 
 flat-timing:
 	python3 -B scripts/flat_timing.py --build $(BUILD) --top-dir $(TOP_DIR) --out $(CHECKS)/flat_timing \
@@ -312,13 +334,19 @@ own-checks-eco: eco-rtl
 	@$(MAKE) --no-print-directory own-checks OWN_CHECKS='$(OWN_CHECKS) xcheck' CHECKS=$(CHECKS)/eco \
 	  TOP_DIR=$(ECO_BUILD) XCHECK_DESIGN=designs/$(ECO_NAME).json XCHECK_DIR=$(CHECKS)/eco/xcheck
 
-# whole sign-off: both levels of release 1.0 to GDS and the ECO of release 1.1 on the top, then the sign-off
-# command on each, in both power configurations, and the project's own checks on both tops. The partition runs
-# first, since the two tops find its whole run under its name. The two tops' whole runs go one after the other,
-# because each takes most of the memory, with the shift power runs and the own checks beside them. Every step
-# runs even when one before it fails, and the summary names each. RELEASE=1 runs each whole sign-off at the
-# release bars, with the faults that need a full layout; the shift runs keep their two groups, which the
-# release bars do not take.
+# and on the derivative's top and rtl copy
+.PHONY: own-checks-compact
+own-checks-compact: compact-rtl
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS='$(OWN_CHECKS) xcheck' CHECKS=$(CHECKS)/compact \
+	  TOP_DIR=$(COMPACT_BUILD) XCHECK_DESIGN=designs/$(COMPACT).json XCHECK_DIR=$(CHECKS)/compact/xcheck
+
+# whole sign-off: both levels of release 1.0 to GDS, the ECO of release 1.1 on the top and the derivative of
+# release 1.2 on the partition, then the sign-off command on each, in both power configurations, and the
+# project's own checks on each top. The partition runs first, since the tops find its whole run under its name.
+# The tops' whole runs go one after the other, because each takes most of the memory, with the shift power runs
+# and the own checks beside them. Every step runs even when one before it fails, and the summary names each.
+# RELEASE=1 runs each whole sign-off at the release bars, with the faults that need a full layout; the shift runs
+# keep their two groups, which the release bars do not take.
 SIGNOFF_CORES ?= 8
 RELEASE ?=
 SIGNOFF := $(BUILD)/signoff
@@ -329,6 +357,7 @@ signoff_step = scripts/signoff_step.sh $(1) signoff/$(2).toml $(3) $(SIGNOFF) -D
 .PHONY: signoff
 signoff: signoff-layout
 	@$(MAKE) --no-print-directory eco-layout
+	@$(MAKE) --no-print-directory compact-layout
 	@rm -rf $(SIGNOFF) && mkdir -p $(SIGNOFF)
 	@{ $(call signoff_step,quadrant,quadrant,$(SIGNOFF_CORES),$(release_option)); echo $$? > $(SIGNOFF)/status.quadrant; } & \
 	{ $(call signoff_step,quadrant_shift,quadrant,2,$(shift_options)); echo $$? > $(SIGNOFF)/status.quadrant_shift; } & \
@@ -343,7 +372,14 @@ signoff: signoff-layout
 	{ $(call signoff_step,lamprey_drop_clear_shift,lamprey_drop_clear,4,$(shift_options)); \
 	  echo $$? > $(SIGNOFF)/status.lamprey_drop_clear_shift; } & \
 	wait
-	@cat $(SIGNOFF)/own_checks.log $(SIGNOFF)/own_checks_eco.log | grep -E '^(PASS|FAIL|[0-9]+ passed)' | sed 's/^/own checks: /'
+	@{ $(call signoff_step,lamprey_compact,lamprey_compact,$(SIGNOFF_CORES),$(release_option)); \
+	  echo $$? > $(SIGNOFF)/status.lamprey_compact; } & \
+	{ $(call signoff_step,lamprey_compact_shift,lamprey_compact,3,$(shift_options)); \
+	  echo $$? > $(SIGNOFF)/status.lamprey_compact_shift; } & \
+	{ $(MAKE) --no-print-directory own-checks-compact > $(SIGNOFF)/own_checks_compact.log 2>&1; \
+	  echo $$? > $(SIGNOFF)/status.own_checks_compact; } & \
+	wait
+	@cat $(SIGNOFF)/own_checks.log $(SIGNOFF)/own_checks_eco.log $(SIGNOFF)/own_checks_compact.log | grep -E '^(PASS|FAIL|[0-9]+ passed)' | sed 's/^/own checks: /'
 	@passed=0; failed=0; \
 	for status in $(SIGNOFF)/status.*; do \
 	  if [ "$$(cat $$status)" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAIL $${status##*.}"; fi; \

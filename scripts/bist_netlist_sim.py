@@ -92,6 +92,7 @@ def main():
     parser.add_argument("--models", default="models")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--top-srams", type=int, default=SRAMS["lamprey"], help="SRAMs of the top's own logic")
     arguments = parser.parse_args()
 
     results = Results()
@@ -109,7 +110,7 @@ def main():
 
         # every sram of both levels in the netlists
         srams = netlist.instances(modules, "lamprey", set(MACROS))
-        expected = QUADRANTS * SRAMS["quadrant"] + SRAMS["lamprey"]
+        expected = QUADRANTS * SRAMS["quadrant"] + arguments.top_srams
         in_quadrants = [[name for name, _ in srams if name.startswith(f"u_quadrant{q}.")] for q in range(QUADRANTS)]
         results.judge(len(srams) == expected and all(len(names) == SRAMS["quadrant"] for names in in_quadrants),
                       "srams in the netlists",
