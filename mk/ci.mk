@@ -10,7 +10,7 @@ comma := ,
 ci_function := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 ci_steps := lock quadrant-function lamprey-function quadrant-flow quadrant-equivalence \
-  quadrant-early quadrant-floorplan lamprey-synthesis lamprey-early eco-function
+  quadrant-early quadrant-floorplan lamprey-synthesis lamprey-early eco-function compact-function
 
 # $(call ci_step,NAME,STEPS THAT MUST HAVE PASSED,COMMAND)
 define ci_step
@@ -80,3 +80,9 @@ $(ci_dir)/eco-function.result:
 	$(call ci_step,eco-function,,$(MAKE) --no-print-directory eco-rtl \
 	  && signoff run signoff/lamprey_drop_clear.toml -D build=$(BUILD) --only $(ci_function) \
 	  -j $(CI_SIGNOFF_CORES) --out $(ci_dir)/signoff/lamprey_drop_clear)
+
+# release 1.2: the compact derivative, whose rtl copy holds release 1.1's patches and the window buffer's halves
+$(ci_dir)/compact-function.result:
+	$(call ci_step,compact-function,,$(MAKE) --no-print-directory compact-rtl \
+	  && signoff run signoff/lamprey_compact.toml -D build=$(BUILD) --only $(ci_function) \
+	  -j $(CI_SIGNOFF_CORES) --out $(ci_dir)/signoff/lamprey_compact)
