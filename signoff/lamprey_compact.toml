@@ -1,4 +1,4 @@
-include = ["signoff/lamprey_compact.limits.toml", "signoff/lamprey_common.toml", "signoff/lamprey_compact_bumps.toml", "signoff/lamprey_$workload.toml"]
+include = ["signoff/lamprey_compact.limits.toml", "signoff/lamprey_common.toml", "signoff/lamprey_compact_bumps.toml", "signoff/lamprey_compact_$workload.toml"]
 name = "lamprey-compact"
 design = "designs/lamprey_compact.json"
 
