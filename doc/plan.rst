@@ -620,5 +620,7 @@ the top's own registers, but in the flat timing across the hierarchy it can be a
 this outline it is one in ``u_quadrant1`` whose clock arrives 23 ps earlier at FF. A hold path from
 ``m_axis_tready`` that meets the top's margin then misses in the flat reading, as on the first layout
 (-7.1 ps). Port hold must close from both references, so the ECO stage repairs the hold of that input as if
-its budget started 25 ps earlier, and then times it as specified again. The targets are release 1.1's: setup at SS with OCV and hold at FF in every mode,
+its budget started 15 ps earlier, and then times it as specified again. With the 10 ps margin, a path that
+the repair leaves at the margin keeps 2 ps in a flat reading whose reference is 23 ps earlier. A larger
+allowance costs setup on the same input, whose worst path runs into the window buffer's address. The targets are release 1.1's: setup at SS with OCV and hold at FF in every mode,
 the port budgets, SLVT at most 32%, the four top chains within 10% of each other, and throughput.

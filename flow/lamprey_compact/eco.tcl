@@ -1,10 +1,11 @@
 source flow/lamprey/eco.tcl
 
-# On this outline the flat reading of the port budgets takes its reference register inside a partition,
-# whose clock arrives 23 ps earlier at FF than the top's reference, so a hold path from the stream's ready
-# input that meets the top's margin can miss in the flat reading. The repair therefore sees that input's
-# hold 25 ps earlier, and the constraint is put back before the result is timed.
-set ready_hold_allowance 25
+# On this outline the flat reading of the port budgets can take its reference register inside a partition,
+# whose clock arrived 23 ps earlier at FF than the top's reference on the first layout, so a hold path from
+# the stream's ready input that meets the top's margin can miss in the flat reading. The repair therefore
+# sees that input's hold 15 ps earlier, which with the 10 ps margin leaves it 2 ps in the flat reading, and
+# the constraint is put back before the result is timed.
+set ready_hold_allowance 15
 
 proc ready_reference {} {
   set file $::build/reports/eco_flow_mode.sdc

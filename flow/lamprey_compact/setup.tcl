@@ -7,3 +7,6 @@ set strip_halo 7.08
 # floorplan: the window buffer's two halves face each other across the stream channel
 set window_halves {*u_window_buffer.u_ram_low *u_window_buffer.u_ram_high}
 set window_channel 20.0
+
+# scan: no chain ends at a synchronizer's first stage (on this outline the stitching put one there)
+set scan_tail_avoid {*u_sync_*.stage1*}

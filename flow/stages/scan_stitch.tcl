@@ -33,6 +33,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 }
 
+# A chain's last flop drives its scan_out port, so where a level names flops that must feed their own
+# clock's next stage alone, such as a synchronizer's first stage, the last other flop of the chain moves
+# to its end.
+if {[info exists scan_tail_avoid]} {
+  set chains [lmap members $chains {
+    set last [llength $members]
+    while {[incr last -1] >= 0 && [matches_any [[lindex $members $last 0] getName] $scan_tail_avoid]} {}
+    if {$last >= 0} {
+      set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+    }
+    set members
+  }]
+}
+
 set report [open $build/reports/chains.txt w]
 set chain 0
 foreach members $chains {
