@@ -17,6 +17,24 @@ lamprey,setup_slack_ns,0.046513
 lamprey,synth_cells,15423
 lamprey,timed_endpoints,43348
 lamprey,wire_length_um,256252
+lamprey-compact,bench_burst_end_ns,12057
+lamprey-compact,bench_burst_start_ns,2059
+lamprey-compact,bench_events_per_us,1000
+lamprey-compact,bench_shift_end_ns,6080
+lamprey-compact,bench_shift_start_ns,81
+lamprey-compact,cell_area_um2,3391.99
+lamprey-compact,core_area_um2,11275.8
+lamprey-compact,die_area_um2,59198.1
+lamprey-compact,excepted_endpoints,6188
+lamprey-compact,exceptions,25
+lamprey-compact,hold_slack_ns,0.008392
+lamprey-compact,max_delays_ns,1
+lamprey-compact,period_ns,1
+lamprey-compact,power_mw,160.9
+lamprey-compact,setup_slack_ns,0.045566
+lamprey-compact,synth_cells,15941
+lamprey-compact,timed_endpoints,43644
+lamprey-compact,wire_length_um,224280
 lamprey-drop-clear,bench_burst_end_ns,12057
 lamprey-drop-clear,bench_burst_start_ns,2059
 lamprey-drop-clear,bench_events_per_us,1000

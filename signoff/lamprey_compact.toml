@@ -43,7 +43,8 @@ needs = ["build/quadrant/views/*", "build/lamprey_compact/placed.*"]
 [[fault]]
 name = "window_half_turned"
 build = "python3 tests/faults/turn_macro.py build/lamprey_compact/placed.def u_frame.u_window_buffer.u_ram_high W"
-command = "make --no-print-directory -o build/lamprey_compact/placed.odb build/lamprey_compact/reports/floorplan_check.txt"
+# the check's log shows only its last lines on a failure, and the SRAMs' orientations come early in it
+command = "make --no-print-directory -o build/lamprey_compact/placed.odb build/lamprey_compact/reports/floorplan_check.txt || { grep '^FAIL' build/lamprey_compact/reports/floorplan_check.txt; false; }"
 says = "FAIL orientation u_frame.u_window_buffer.u_ram_high: R90"
 needs = ["build/quadrant/views/*", "build/lamprey_compact/placed.*"]
 
