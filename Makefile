@@ -259,7 +259,9 @@ FIGURES := doc/figures
 pictures:
 	@$(MAKE) --no-print-directory signoff-layout
 	@$(MAKE) --no-print-directory eco-layout
-	@$(MAKE) --no-print-directory $(FIGURES)/quadrant.png $(FIGURES)/lamprey.png $(FIGURES)/$(ECO_NAME).png
+	@$(MAKE) --no-print-directory compact-layout
+	@$(MAKE) --no-print-directory $(FIGURES)/quadrant.png $(FIGURES)/lamprey.png $(FIGURES)/$(ECO_NAME).png \
+	  $(FIGURES)/$(COMPACT).png
 
 # the ECO's cells over release 1.0's top: added cells red, the places of removed cells blue, from the DEFs
 $(FIGURES)/$(ECO_NAME).png: $(ECO_BUILD)/final.odb $(ECO_START)/final.odb scripts/eco_picture.py
