@@ -126,29 +126,29 @@ databases, the flat timing check was run again at FF in the functional mode on b
 project's own checks on the derivative (scan shift simulation, BIST netlist simulation, flat timing,
 level figures and the four-state reset check) were read. The sign-off command was not run on the
 derivative, so its drop figures below are the flow's own estimates, which rest on the requirements' SRAM
-power. Each fault below needs a change of the plan or the flow before the derivative is signed off.
+power. Each fault below was fixed in the plan or the flow before the derivative was signed off.
 
 ==== ============================================ ======== ============================================ ==========================================
 case failing case                                 severity fix                                          covered by
 ==== ============================================ ======== ============================================ ==========================================
-C6   On the first layout the flat timing check    high     The top's hold repair also times the         flat timing check, hold at FF in func and
-     fails hold at FF in func and bist. From               core-clock input ports from the die's        bist, on the derivative's final netlist,
-     ``m_axis_tready``, ``m_axis_tvalid`` misses           reference, at the 10 ps margin, for example  and ``signoff run`` timing
-     by 7.13 ps and ``frame_end`` by 4.64 ps, and          in one hold pass of the ECO stage with the
-     the low half's address keeps +5.25 ps. The            flat reading. The specification states that
-     die's register nearest the mean clock                 port hold is closed from both references,
-     arrival, from which port budgets count, now           since any layout change can move the die's
-     lies in ``u_quadrant1`` and is 22.9 ps                reference into a partition.
-     earlier at FF than the top's own (183.3
+C6   On the first layout the flat timing check    high     The ECO stage repairs the hold of            flat timing check, hold at FF in func and
+     fails hold at FF in func and bist. From               ``m_axis_tready`` as if its budget began     bist, on the derivative's final netlist
+     ``m_axis_tready``, ``m_axis_tvalid`` misses           15 ps earlier and then times it as           (+9.3 ps), and ``signoff run`` timing
+     by 7.13 ps and ``frame_end`` by 4.64 ps, and          specified again, so that a path at the
+     the low half's address keeps +5.25 ps. The            10 ps margin keeps 2 ps in the flat
+     die's register nearest the mean clock                 reading. The specification, section Compact
+     arrival, from which port budgets count, now           top, states that port hold closes from both
+     lies in ``u_quadrant1`` and is 22.9 ps                references. A 25 ps allowance cost 20 ps of
+     earlier at FF than the top's own (183.3               setup on the same input and was not kept.
      against 206.3 ps), so the top's repair saw
      +15.8 ps and added nothing. In release 1.0
      both readings chose a top register, and the
      worst flat hold from ``m_axis_tready`` was
      +34.9 ps.
-C7   The bench plants its stuck cell (word 37,    medium   The simulation takes the top's SRAM count    BIST netlist simulation on the
-     bit 29) in every memory whose path contains           from the level (five in the derivative) and  derivative's final netlist (SRAM count, a
-     ``u_window_buffer``, so it lands in both              keeps one planted bit in each half. The      stuck bit in each half)
-     halves at once (word bits 29 and 93), and a           specification names it as the check that
+C7   The bench plants its stuck cell (word 37,    medium   The BIST netlist simulation plans the top's  BIST netlist simulation on the
+     bit 29) in every memory whose path contains           SRAM count (five on the derivative) and      derivative's final netlist: 25 SRAMs, a
+     ``u_window_buffer``, so it lands in both              plants one bit in each half on its own. The  stuck bit caught in each half; its fault
+     halves at once (word bits 29 and 93), and a           specification names it as the check that     ``compact_memory_test_fail_flag_tied_low``
      read check over one half alone would pass             shows a miss in either half, since the
      every bench run. The BIST netlist simulation          locked bench cannot.
      plants one bit per instance and caught bit
@@ -179,3 +179,8 @@ slew). Hold into the halves' pins from the top's registers is at least +14.5 ps 
 ``sram_256x128``, so the top's four chains hold 1,236 flops each (release 1.0's 4,912 and release 1.1's 32), and the
 scan shift simulation passed on all 36 top chains. The die of 58,728 um2 leaves 1,272 um2 under the
 limit, which is two more steps of 2.16 um of strip (470 um2 each) should the bands need room.
+
+After this review the strip took one of those steps, to 56.16 um, because a layout should start detailed
+routing with no edge over capacity. Global routing then left four edges one track over (the run record
+Release 1.2: compact top). The same layout's stitching had ended a top chain at a synchronizer's first
+stage, which sign-off's crossing check refused, and the stitching now keeps such flops off a chain's end.

@@ -382,6 +382,66 @@ alone at SS, the written constraints give a worst setup slack of 62.6 ps and hol
 functional and BIST modes, and 264.3 and 31.5 ps in capture and shift (``make handoff-eco`` at commit
 59fbb26). What of release 1.1 is signed off is in the README.
 
+Release 1.2
+-----------
+
+Release 1.2 is a compact derivative of release 1.1 with the same ports, registers, clocks, modes and
+behaviour, drop count clear included, and the same top module ``lamprey``, so its views replace release
+1.1's at the chip. Only the window buffer's memory and the macro's outline change. The window buffer is
+built of two 256x64 SRAMs, one for each half of the 128-bit word, so the top has five 256x64 SRAMs and the
+whole macro 25. The strip between the two rows of partitions is 56.16 um high. The partitions are release
+1.0's, with the same GDS, LEF, Liberty and netlist. The figures here come from the derivative's layout,
+built by the flow at commit 3704645, and from its whole sign-off (the run record Release 1.2: compact
+top).
+
+================================ ===========================================================================
+item                             value
+================================ ===========================================================================
+size                             217.512 x 272.16 um (59,198 um2), origin at the lower left corner
+contents                         four ``quadrant`` partitions of 103.896 x 108.0 um in a 2 x 2 array, the
+                                 top's logic and five SRAMs in a 56.16 um strip between the two rows
+SRAMs at the top                 ``u_frame.u_map_buffer0.u_ram`` (MY), ``u_frame.u_map_buffer1.u_ram``
+                                 (R0), ``u_frame.u_saliency_map.u_ram`` (R0),
+                                 ``u_frame.u_window_buffer.u_ram_low`` (MY) and
+                                 ``u_frame.u_window_buffer.u_ram_high`` (R0), all ``fakeram_256x64``, in
+                                 one row with their bottom edges at y = 115.056 um
+signal pins                      424, all on M4, on the west and east edges of the strip
+supply pins                      ``VDD`` and ``VSS``, 34 straps each on M9 over the whole height
+routing blockage, layers         as release 1.0
+================================ ===========================================================================
+
+The pins keep release 1.0's order along each edge, centred on the lower strip at a closer pitch. The
+table gives their centres in R0, as the derivative's abstract view states them.
+
+====== ====================================================== ===== ==================== ======
+edge   pins, south to north                                   count y (um)               pitch
+====== ====================================================== ===== ==================== ======
+west   ``mbist_start`` to ``clk_sensor``, in release 1.0's    46    114.972 to 125.772   0.240
+       order, with ``scan_in[35]`` to ``[0]`` among them
+west   ``lane3_valid``, ``lane3_data[31]`` to ``[0]``         33    126.012 to 133.692   0.240
+west   ``lane2_valid``, ``lane2_data[31]`` to ``[0]``         33    133.932 to 141.612   0.240
+west   ``lane1_valid``, ``lane1_data[31]`` to ``[0]``         33    141.852 to 149.532   0.240
+west   ``lane0_valid``, ``lane0_data[31]`` to ``[0]``         33    149.772 to 157.452   0.240
+east   ``scan_clk``, ``scan_out[35]`` to ``[0]``              37    118.524 to 123.708   0.144
+east   ``rst_reg_n`` to ``reg_ack``, in release 1.0's order   77    123.852 to 134.796   0.144
+east   ``m_axis_tvalid``, ``m_axis_tuser``,                   4     134.940 to 135.372   0.144
+       ``m_axis_tready``, ``m_axis_tlast``
+east   ``m_axis_tdata[127]`` to ``[0]``                       128   135.516 to 153.804   0.144
+====== ====================================================== ===== ==================== ======
+
+The bump grid over the smaller die has four columns and five rows, 20 bumps with 10 of each rail, and
+the same 50 um pitch and checkerboard. The burst draws 160.9 mW and drops 1.04% (7.30 mV) from the bumps
+to the cells, and shift 46.7 mW with 0.37% (2.62 mV), against the top's share of 2.0% (estimates, as
+above). A full scan load takes 1,236 shift cycles on the top's own chains, which hold 1,236 flops each.
+
+``make handoff-compact`` writes release 1.2's top under ``handoff/lamprey_compact/`` in the same form as
+release 1.0's: GDS, LEF, netlist, Liberty and parasitics at the three corners, and the four mode
+constraints, written on the derivative's database and read back alone with the same worst slacks as the
+modes' own constraints at SS. Read at TT and FF beside the modes' own constraints, the written files move
+the functional and BIST port slacks by up to 10.4 ps and the worst hold at FF by 0.07 ps on the optimistic
+side (``make handoff-corners-compact``). The partition's views are release 1.0's, under
+``handoff/quadrant/``. What of release 1.2 is signed off is in the README.
+
 Known limits
 ------------
 
