@@ -148,6 +148,9 @@ What failed or went unchecked
   derivative's configuration no longer lists.
 - The SRAMs are the kit's placeholders, so the power, the drop and every slack at an SRAM are estimates,
   as in release 1.0.
-- DRC covers sampled windows: 124 of the die's 616 in the whole run.
+- DRC covers sampled windows: 124 of the die's 616 in the whole run. Four more draws of the same size on
+  the final layout (``signoff run signoff/lamprey_compact.toml --only drc --seed N`` for N = 2 to 5) passed
+  with no judged marker, and counted 198,656 to 200,306 markers in the rules that stock blocks break too.
+  Which windows the draws share is not known, so part of the die may be unchecked by the deck.
 - The top has 20,335 placed cells against the requirements' estimate of 16,000, and the whole design
   93,675 against about 112,000, as in release 1.0.
