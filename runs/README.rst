@@ -17,7 +17,9 @@ release 1.0's final top, judged by sign-off groups. Run 11 is the ECO's whole si
 figures; it failed only the levels check, since the partition's run beside it had not finished when it
 started. Run 12 is ``make signoff RELEASE=1`` from a fresh clone of c9aacb2, which signed off both levels
 of release 1.0 and failed the ECO's run in one fault, whose command rebuilt the top in sign-off's partial
-copy. Run 13 is the release 1.1 run from a fresh clone of aea6ba8. Run 4's slacks come from the flow's own report, which put the top's setup 11 ps and
+copy. Run 13 is the release 1.1 run from a fresh clone of aea6ba8. Run 14 is the compact derivative's first layout, on a strip of 54 um,
+with the flow's own slacks. Run 15 is the derivative's whole sign-off on its final outline, which recorded its figures and failed one
+fault's command. Run 16 is the release 1.2 run from a fresh clone of 3704645. Run 4's slacks come from the flow's own report, which put the top's setup 11 ps and
 its hold 2 ps below sign-off's.
 
 === ========== ======== ================ ======== ======== ====== ======== ===== ============ ======================================
@@ -49,4 +51,10 @@ run level      commit   stage reached    WNS (ps) TNS (ps) hold   overflow DRC  
 13  quadrant   aea6ba8  release          \+93     0        \+10   0        0     2,749        Release 1.1
 13  lamprey    aea6ba8  release          \+47     0        \+9.3  0        0     3,318        Release 1.1
 13  lamprey    aea6ba8  ECO release      \+65     0        \+9.5  0        0     3,346        Release 1.1
+14  compact    ad6b26c  route, GDS       \+63     0        \+11   113      0     3,483        Release 1.2: compact top
+15  compact    d21caec  whole sign-off   \+46     0        \+8.4  4        0     3,392        Release 1.2: compact top
+16  quadrant   3704645  release          \+93     0        \+10   0        0     2,749        Release 1.2
+16  lamprey    3704645  release          \+47     0        \+9.3  0        0     3,318        Release 1.2
+16  lamprey    3704645  ECO release      \+65     0        \+9.5  0        0     3,346        Release 1.2
+16  compact    3704645  release          \+46     0        \+8.4  4        0     3,392        Release 1.2
 === ========== ======== ================ ======== ======== ====== ======== ===== ============ ======================================
