@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by reviewers with no part in it, who worked
+The plan was reviewed against the requirements by reviewers with no part in it, who worked
 concrete cases through it and reported only faults they could show. Each fault below is fixed in the
 specification or the design, or has its reason for no fix. The last column names the bench run, script
 or sign-off check that covers it. Runs are named as the benches name them (``quadrant_tb`` and
@@ -184,3 +184,84 @@ After this review the strip took one of those steps, to 56.16 um, because a layo
 routing with no edge over capacity. Global routing then left four edges one track over (the run record
 Release 1.2: compact top). The same layout's stitching had ended a top chain at a synchronizer's first
 stage, which sign-off's crossing check refused, and the stitching now keeps such flops off a chain's end.
+
+Review of the 1.1 GHz grade
+---------------------------
+
+The plan of the grade (the specification, section Speed grade: 1.1 GHz) was reviewed before its RTL and
+layout work began, by a reviewer who was given only the requirements and that plan. The cases covered the
+stream's output stage under every ``m_axis_tready`` pattern and a core reset in mid-window, the partition's
+worst cones in its fixed outline, hold at FF with faster cells, the crossings' written reasons in core
+cycles, BIST and the supply drop at the grade's power. The fix column gives what the grade does, which
+differs from the reviewer's proposal for G1, G9 and G14, as the row says.
+
+==== ============================================ ======== ============================================ ==========================================
+case failing case                                 severity fix                                          covered by
+==== ============================================ ======== ============================================ ==========================================
+G1   The phases are counted from ``clk_core``, so high     The grade's locked limits take ``clk_core``  sign-off timing of ``lamprey-1100`` in
+     at 0.909 ns in capture and shift they pulse           at 0.909 ns at most in capture and shift,    capture and shift; flat timing check in
+     every 3.636 ns, 0.909 ns apart, above the             and the top's test constraints time it       every mode; the shift power run at the
+     specification's 250 MHz shift with phases 1           there. Every margin between phases is a      grade's period
+     ns apart.                                             whole number of core cycles, so paths that
+                                                           close at 0.909 ns also close on a tester's
+                                                           1.0 ns clock, which gives 250 MHz phases 1
+                                                           ns apart. The proposed 1.0 ns in the test
+                                                           modes would break the locked limit. Shift
+                                                           power is taken at the faster clock.
+G2   A read issued from registered state frees    high     The output stage holds two beats, and the    the grade's stream bench (ready high
+     its place three cycles later, so a stage of           window buffer's read data, which the SRAM    through a window, low from the first beat,
+     two places either loses a beat under a stall          keeps until its next read, is the third      toggling, random) with an AXI4-Stream
+     or sends two beats in three cycles.                   place. A read is issued only when the stage  checker; ``lamprey_tb`` runs ``stall`` and
+                                                           can take the held beat in the next cycle     ``workload`` at 0.909 ns
+                                                           whatever ``m_axis_tready`` does. An assembly
+                                                           write does not change the SRAM's read data.
+G3   If ``m_axis_tready`` selects the entry that  medium   Every ``m_axis_*`` output comes straight     sign-off timing in func (no path from
+     drives ``m_axis_tdata``, an input-to-output           from a flop. ``m_axis_tready`` drives only   ``m_axis_tready`` to an output); the
+     path misses by 21 ps, and ``tlast`` and               the stage's load enables and select, and     stream bench
+     ``tuser`` decoded from the read counter run           each entry stores ``tdata``, ``tlast`` and
+     ahead of the data.                                    ``tuser``.
+G4   A core reset in mid-window with the stage    medium   Every valid flag, the read in flight and the ``lamprey_tb`` run ``reset_core``; the
+     full and a read in flight can send a stale            stored ``tlast`` and ``tuser`` are reset.    stream bench's reset case; the four-state
+     beat after reset, and unreset flags fail the          The interface states that a core reset ends  reset check
+     four-state check.                                     the current window without ``tlast``.
+G5   The locked benches were written before the   medium   A bench of the grade's own drives the stage  the stream bench, named in the grade's
+     stage and do not aim at it, and "may leave a          through the cases of G2 to G4, beside the    sign-off configuration
+     cycle later" cannot be checked.                       locked ones. The interface gives the first
+                                                           beat's latency in core cycles.
+G6   The outline is fixed, so every 53 um2 of     medium   Paths are closed by VT choice before any     floorplan check and level figures on
+     added cells is a point of utilization, and a          added stage. The record gives area, SLVT     ``quadrant_1100``; the run record's area
+     pipeline register per bank passes 56%.                share and hold buffers against release 1.2.  table
+G7   An address match taken a cycle early misses  medium   No forwarding compare is moved. Should a     ``quadrant_tb`` runs ``banks``, ``random``
+     the write posted in its own cycle, and two            partition fix touch it, it compares against  and ``edges`` at 0.909 ns
+     events on one word two cycles apart lose the          the write being posted too.
+     first one's pixels.
+G8   A register added in the event credit loop    medium   No register is added between the dispatcher  ``quadrant_tb`` figure
+     lengthens the round trip past the input               and the input queue or on the credit return. ``events_per_kcycle`` at 0.909 ns
+     queue's depth.
+G9   The SRAM models have one view for every      medium   Not adopted. The models keep their 10% early listed open with the placeholder SRAMs
+     corner, so hold at FF from a macro output             and late derates, as in every earlier
+     uses a slow clock-to-output.                          release, and the placeholders stay a listed
+                                                           weakness.
+G10  ``m_axis_tready`` now loads registers next   medium   The specification's budget, 0 to 450 ps,     sign-off hold at FF on ``m_axis_tready``;
+     to the port, so its hold rests on the                 stays the input's minimum delay, and the     flat timing check; the hand-off
+     minimum input delay.                                  layout repairs its hold to that. The         constraints read at TT and FF
+                                                           allowance for the flat reading is derived on
+                                                           the grade's layout.
+G11  A Gray-pointer bound left at 1.0 ns lets the medium   Every crossing bound of one core period is   sign-off checks ``constrained`` and
+     sensor side sample bits of two successive             0.909 ns in the grade's constraints.         ``crossings``
+     read pointers.
+G12  Ticks count core cycles, so half-lives and   medium   ``TICK_PERIOD`` is a register. The interface none; the benches check the function in
+     the filter window written in ticks are 9%             gives the tick in core cycles, so software   ticks, and nothing checks ns
+     shorter in ns.                                        that keeps a tick's length in ns sets it 10%
+                                                           higher on the grade.
+G13  The plan does not say which clocks follow    medium   ``+period_ns`` moves ``clk_core`` only. The  ``lamprey_tb`` run ``workload``, figure
+     ``+period_ns``, and lanes at 275 MHz would            benches keep ``clk_sensor`` at 4 ns and      ``events_per_us``
+     measure a load the product never sees.                ``clk_reg`` at 10 ns.
+G14  Every synchronizer on ``clk_core`` loses 91  low      Not done. No MTBF figure is derived at       listed open
+     ps of resolution time, and no MTBF figure is          either period.
+     given.
+==== ============================================ ======== ============================================ ==========================================
+
+The reviewer found that the drop count clear keeps its argument with more margin, since the next register
+access is paced by the 100 MHz port and comes at least 22 core cycles of the grade after the clear has
+crossed, and that the drop at 1.25 times the grade's power stays inside both shares.
