@@ -41,6 +41,7 @@ lamprey_SUPPLY := $(BUILD)/lamprey/bumps_VDD.vsrc $(BUILD)/quadrant/reports/fina
 include tools/flow.mk
 include tools/eco.mk
 include tools/compact.mk
+include tools/grade.mk
 include mk/ci.mk
 include tools/sim.mk
 

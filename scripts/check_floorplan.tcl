@@ -170,7 +170,7 @@ set core_area [expr {[um [expr {$core_x1 - $core_x0}]] * [um [expr {$core_y1 - $
 set measured [expr {$cell_area / ($core_area - $macro_area)}]
 set detail [format "%.1f%% (%.0f um2 of cells over %.0f um2 free)" [expr {100 * $measured}] \
   $cell_area [expr {$core_area - $macro_area}]]
-if {$level eq "quadrant"} {
+if {$top eq "quadrant"} {
   judge [expr {abs($measured - $utilization_target) <= $utilization_tolerance}] utilization \
     [format "%s, target %.0f +- %.0f%%" $detail [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
   judge [expr {$utilization == $utilization_target}] "utilization setting" "floorplan sized for $utilization"
@@ -278,7 +278,7 @@ foreach bterm [$block getBTerms] {
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
   }
-  if {$level eq "quadrant"} {
+  if {$top eq "quadrant"} {
     set allowed {south}
   } elseif {[string match lane* $name]} {
     set allowed {west}

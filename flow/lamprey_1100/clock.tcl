@@ -1,0 +1,1 @@
+source flow/lamprey_compact/clock.tcl

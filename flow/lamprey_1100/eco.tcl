@@ -1,0 +1,1 @@
+source flow/lamprey/eco.tcl

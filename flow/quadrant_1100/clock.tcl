@@ -1,0 +1,1 @@
+source flow/quadrant/clock.tcl
