@@ -17,6 +17,19 @@ the gather channel, the middle of the strip, the saliency map back to back with 
 half, the two window-buffer halves facing each other across the stream channel, and the stream and
 register port.
 
+How it is built
+---------------
+
+The derivative's function, ports, registers, clocks, modes and targets are release 1.1's, drop count
+clear included, and its top module is still ``lamprey``, so its views replace release 1.1's at the chip.
+Its RTL change is the patch ``derivative/rtl.patch``, which make applies to a copy of the RTL after
+release 1.1's patches, so ``rtl/`` and ``eco/`` stay as released. Its layout is a level of its own,
+``lamprey_compact``, with its settings and floorplan in ``flow/lamprey_compact/`` beside release 1.0's,
+which are unchanged (``make compact-layout``). It reads release 1.0's top constraints through the link
+``constraints/lamprey_compact``. Its sign-off configuration is ``signoff/lamprey_compact.toml`` with the
+locked limits of ``signoff/lamprey_compact.limits.toml``. ``make own-checks-compact`` runs the own checks
+on its layout, and ``make handoff-compact`` writes its views (the integration notes, section Release 1.2).
+
 Floorplans
 ----------
 
@@ -134,6 +147,15 @@ Capture and shift agree at both corners. In the functional and BIST modes the po
 10.4 ps (setup to the outputs at TT, 283.0 against 293.4 ps), and on the optimistic side by at most
 2.0 ps (setup from the inputs at FF, 240.4 against 238.3 ps). The worst hold at FF moves from 9.75 to
 9.82 ps, 0.07 ps optimistic, since the written files keep the slow corner's reference register.
+
+Continuous integration
+----------------------
+
+``make ci`` on a clean clone of 517c68e with an empty HOME, with nothing else running, passed 11 of 11
+steps in 634 s. The derivative's new step, its design, bench, coverage and mutants on the RTL copy, took
+615 s beside the ECO's step (627 s) and release 1.0's top (519 s). The steps run side by side, so the
+whole stays near ten minutes. Before the derivative, a clean clone of b7eab1b passed 10 of 10 steps in
+562 s.
 
 What failed or went unchecked
 -----------------------------

@@ -6,9 +6,15 @@ an ECO on the top's final database. The frozen RTL, flow and constraints are unc
 ``eco/drop_clear/rtl.patch`` changes ``lane_fifo.sv``, ``reg_file.sv`` and ``lamprey.sv`` in a copy of the
 RTL, ``eco/drop_clear/tb.patch`` the bench, its model and the four-state check's bench. ``make eco-layout``
 synthesizes the patched copy as the frozen top is synthesized, brings the cones of the changed and new
-registers into release 1.0's final top, and places, stitches, repairs, routes and fills on that database.
-The layout below is commit 7c33d5f, built in the project's own build; a second build of the same stages in
-another folder gave the same DEF and netlist, byte for byte.
+registers into release 1.0's final top, and places, stitches, repairs, routes and fills on that database
+with the ECO's own stages in ``eco/stages/``. The layout below is commit 7c33d5f, built in the project's
+own build; a second build of the same stages in another folder gave the same DEF and netlist, byte for
+byte.
+
+Every other register, port and behaviour stays as in release 1.0 (the interface, section Register port).
+The sign-off configuration ``signoff/lamprey_drop_clear.toml`` keeps the same locked limits, with a frozen
+table whose start is release 1.0's final top and goals of its own. ``make handoff-eco`` writes the top's
+views from the ECO layout (the integration notes, section Release 1.1).
 
 Release 1.0 itself still rebuilds unchanged: a fresh clone of 690df24 and the build at 910f6d0 gave the
 same final DEFs, netlists, synthesized netlists and parasitics at both levels (SHA-256 of the top's final
@@ -99,9 +105,19 @@ The six surviving mutants are those of release 1.0's top, renumbered (15 and 28 
 acknowledge cycle, which the register port's timing never allows, and the acknowledge synchronizer
 without its core reset, for which no stimulus was found.
 
-The figure ``doc/figures/lamprey_drop_clear.png``, drawn by ``make pictures`` from the final DEFs of the
-ECO and of release 1.0's top, shows the 644 added cells in red and the places of the 438 removed ones in
-blue.
+The bench has two limits of its own. It runs each clear test after a release 1.0 test in the same run,
+since sign-off allows twelve runs (the design review, section Review of the drop count clear). The specification says that lane words are dropped while the core is in reset,
+but in the first sensor cycles of a core reset a word can still be written, since the FIFO's read
+pointer clears before its writer closes. The bench takes those words as uncertain.
+
+.. image:: ../doc/figures/lamprey_drop_clear.png
+   :width: 360
+   :alt: the ECO's cells over release 1.0's top, added cells red, places of removed cells blue
+
+The picture is drawn by ``make pictures`` (``scripts/eco_picture.py``) from the final DEFs of the ECO and
+of release 1.0's top, the ECO's being the one that the release 1.1 run signed off. It shows the 644 added
+cells in red and the places of the 438 removed ones in blue, most of them in one cluster in the centre
+strip.
 
 Whole sign-off
 --------------

@@ -41,13 +41,13 @@ hold between phase 0 through the clock muxes and phase 0 through the top's gate.
 tree now loads the shift mode's clocks and repairs hold on them. ``rst_sensor_n`` also got its port
 buffer.
 
-============================ ========== ==========
-figure                       before     after
-============================ ========== ==========
-hold slack, capture and shift -100 ps   +6 ps
-setup slack, SS              +64 ps     +85 ps
-DRC, LVS                     not run    clean
-============================ ========== ==========
+============================= ========== ==========
+figure                        before     after
+============================= ========== ==========
+hold slack, capture and shift -100 ps    +6 ps
+setup slack, SS               +64 ps     +85 ps
+DRC, LVS                      not run    clean
+============================= ========== ==========
 
 The top's power (23.7 mW) and its IR check (0.64%) counted the partitions at 0 mW, because the run was
 built outside the project's ``build/`` folder and found no partition run of its own. With each partition

@@ -1,9 +1,18 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 690df24. It holds the RTL frozen at eeec7e3, the bench and SRAM models of
-f933304, and the flow of the closure at 54d7245. Its only change from the closure commits is that
-``make signoff`` takes ``RELEASE=1``, which runs each level's whole sign-off at the release bars.
+Release 1.0 is commit 690df24. It holds the RTL frozen at eeec7e3, the last commit that changed
+``rtl/``, the bench and SRAM models of f933304, and the flow of the closure at 54d7245. The SRAM models
+changed once after the freeze, at f933304, so that the top bench can plant a stuck cell for its memory
+test, and with no cell planted they behave as before. Coverage has been judged in CI since the freeze.
+The release's only change from the closure commits is that ``make signoff`` takes ``RELEASE=1``, which
+runs each level's whole sign-off at the release bars.
+
+.. image:: ../doc/figures/lamprey.png
+   :width: 360
+   :alt: release 1.0's routed top, four partitions around the centre strip
+
+The picture is drawn by ``make pictures`` from the top's final DEF that this run signed off.
 
 How it was run
 --------------
@@ -70,7 +79,8 @@ record check against the recorded figures       17 of 17           20 of 20
 
 The top's worst setup path ends at the window buffer's SRAM. The power and drop figures count each SRAM at its Liberty power plus the requirements' estimate, and
 every slack of a path that ends at an SRAM uses the SRAMs' typical-only timing view, so those figures are
-estimates.
+estimates. The partition's power enters the top's power configurations as the figure of its own recorded
+run (33.51 mW in the burst and 9.12 mW in shift), which the partition's record check holds within 2%.
 
 Faults
 ------
@@ -164,6 +174,13 @@ The reports' notes, in short:
 - Power leaves out glitch power, since activity comes from a simulation without cell delays. The drop is
   static.
 - Coupling noise is not analyzed by any check here, and the layout tool's noise cure is off.
+- Peak shift current is not analyzed by any check here.
 - Fanout is limited by neither the Liberty files nor the constraints.
 
-Nothing failed.
+Nothing failed, and ``signoff/pending`` is empty at 690df24.
+
+Continuous integration
+----------------------
+
+``make ci`` on a clean clone of 690df24 took 626 s, against the goal of about 20 minutes.
+

@@ -124,9 +124,9 @@ The ECO run's notes, in short, besides those of release 1.0 (the run record Rele
   scheme and reason; sign-off does not verify the four-phase protocol, which the bench's clear tests do.
 - The six mutants that survive in the ECO are those of release 1.0's top under other numbers: 15 and
   28 over all modules (the bank arbiter's scrub slot, a partition gated on the wrong phase in test mode), and 95,
-  101, 102 and 110 in control logic (write-buffer probe, scrub hit tracking, BIST start without reset);
-  the README gives the reason for each.
+  101, 102 and 110 in control logic (write-buffer probe, scrub hit tracking, BIST start without reset).
+  The run record Closure of both levels, section Mutants of the top, gives the reason for each.
 - No DRC draw beyond the whole run's sample, and no hand-off constraint reading at the typical and fast
   corners, was made on the ECO layout.
 
-Nothing failed in this run.
+Nothing failed in this run, and ``signoff/pending`` is empty at aea6ba8.

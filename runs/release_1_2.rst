@@ -51,7 +51,7 @@ Verdicts and figures
 All four whole runs were made with ``--release``, at which nothing may be open and the faults that need a
 full layout are planted too. The three tops found the partition's release run under its name, and their
 ``levels`` checks passed on it. The derivative's record check compared its figures with those of its
-whole run at d21caec, 20 of 20 within the bars.
+whole run at d21caec, 20 of 20 within the bars, and its goals, die area and throughput, passed.
 
 =============================================== ============ ============ ============ ============
 figure                                          quadrant     1.0 top      1.1 ECO      1.2 compact
@@ -84,10 +84,23 @@ channel, each caught by the own check it names. Every slack of a path that ends 
 power and drop figure, rests on the placeholder SRAMs' typical-only views and the requirements' power
 estimates.
 
+Partition bench after release 1.0
+----------------------------------
+
+After release 1.0 the partition bench's ``bist`` run gained a check of the edge at which ``mbist_done``
+rises, and it plants a stuck cell in each of the partition's five SRAMs alone. ``signoff run
+signoff/quadrant.toml --only bench,coverage,mutants`` at commit d1c6298 then caught 30 of 30 mutants over
+all modules and 19 of 20 in control logic, against 27 of 30 and 19 of 20 in the release 1.0 run. The same
+bench passed on the synthesized and final netlists of the release layout (``--only gatesim``).
+
+Survivor 95 holds the register file's BIST write enable at 1. It adds a write of the value that the same
+cycle's read expects, into the word being read, and a full write of that word always follows before it
+is read again, so no port can show it.
+
 What failed or went unchecked
 -----------------------------
 
-Nothing failed. The derivative's hand-off views were not written in the release clone, but in the working
+Nothing failed, and ``signoff/pending`` is empty at 3704645. The derivative's hand-off views were not written in the release clone, but in the working
 build from the same layout (``make handoff-compact``, the run record Release 1.2: compact top), and the
 extra DRC draws ran there too. Not checked by any step: coupling noise, glitch power and peak shift
 current, as in releases 1.0 and 1.1.
