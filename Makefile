@@ -197,18 +197,32 @@ handoff-compact:
 	@echo "handoff: $(HANDOFF)/quadrant $(COMPACT_HANDOFF)"
 
 define top_handoff_rules
-$(HANDOFF)/$(1)/lamprey.gds: $(BUILD)/$(1)/final.gds
+$(HANDOFF)/$(1)/$(2).gds: $(BUILD)/$(1)/final.gds
 	@mkdir -p $$(dir $$@) && cp $$< $$@
-$(HANDOFF)/$(1)/lamprey.lef: $(BUILD)/$(1)/views/lamprey.lef
+$(HANDOFF)/$(1)/$(2).lef: $(BUILD)/$(1)/views/$(2).lef
 	@mkdir -p $$(dir $$@) && cp $$< $$@
-$(HANDOFF)/$(1)/lamprey.v: $(BUILD)/$(1)/final.v
+$(HANDOFF)/$(1)/$(2).v: $(BUILD)/$(1)/final.v
 	@mkdir -p $$(dir $$@) && cp $$< $$@
-$(HANDOFF)/$(1)/lamprey_%.lib: $(BUILD)/$(1)/views/lamprey_%.lib
+$(HANDOFF)/$(1)/$(2)_%.lib: $(BUILD)/$(1)/views/$(2)_%.lib
 	@mkdir -p $$(dir $$@) && cp $$< $$@
-$(HANDOFF)/$(1)/lamprey_%.spef: $(BUILD)/$(1)/final_%.spef
+$(HANDOFF)/$(1)/$(2)_%.spef: $(BUILD)/$(1)/final_%.spef
 	@mkdir -p $$(dir $$@) && cp $$< $$@
 endef
-$(foreach top,$(ECO_NAME) $(COMPACT),$(eval $(call top_handoff_rules,$(top))))
+$(foreach top,$(ECO_NAME) $(COMPACT) $(GRADE_TOP),$(eval $(call top_handoff_rules,$(top),lamprey)))
+$(eval $(call top_handoff_rules,$(GRADE_PARTITION),quadrant))
+
+# release 1.3's grade, both levels under their module names; its mode constraints are written and checked on
+# each level's own database by the rule of release 1.0's levels
+level_handoff_files = $(HANDOFF)/$(1)/$(2).gds $(HANDOFF)/$(1)/$(2).lef $(HANDOFF)/$(1)/$(2).v \
+  $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(2)_$(corner).lib $(HANDOFF)/$(1)/$(2)_$(corner).spef) \
+  $(foreach mode,$(MODES),$(HANDOFF)/$(1)/$(mode).sdc)
+grade_handoff_files = $(call level_handoff_files,$(GRADE_PARTITION),quadrant) $(call level_handoff_files,$(GRADE_TOP),lamprey)
+
+.PHONY: handoff-grade handoff-corners-grade
+handoff-grade:
+	@$(MAKE) --no-print-directory grade-layout
+	@$(MAKE) --no-print-directory $(grade_handoff_files)
+	@echo "handoff: $(HANDOFF)/$(GRADE_PARTITION) $(HANDOFF)/$(GRADE_TOP)"
 
 $(ECO_HANDOFF)/%.sdc: $(ECO_BUILD)/final.odb $(call handoff_views,lamprey/func) constraints/lamprey/%.sdc \
   $(wildcard constraints/lamprey/*.sdc) flow/lib.tcl flow/lamprey/setup.tcl flow/stages/handoff_sdc.tcl \
@@ -253,6 +267,12 @@ handoff-corners-compact: $(call top_handoff_files,$(COMPACT))
 	@mkdir -p $(HANDOFF_CHECKS)/corners && rm -f $(CORNERS_SUMMARY)
 	$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner_recipe,$(COMPACT),$(mode),$(corner))))
 
+# and of both levels of the grade
+handoff-corners-grade: CORNERS_SUMMARY = $(HANDOFF_CHECKS)/corners/summary_grade
+handoff-corners-grade: $(grade_handoff_files)
+	@mkdir -p $(HANDOFF_CHECKS)/corners && rm -f $(CORNERS_SUMMARY)
+	$(foreach level,$(GRADE_PARTITION) $(GRADE_TOP),$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner_recipe,$(level),$(mode),$(corner)))))
+
 # pictures of the routed levels for the documents; the layout tool draws none, so OpenROAD does
 OPENROAD ?= openroad
 FIGURES := doc/figures
@@ -261,8 +281,9 @@ pictures:
 	@$(MAKE) --no-print-directory signoff-layout
 	@$(MAKE) --no-print-directory eco-layout
 	@$(MAKE) --no-print-directory compact-layout
+	@$(MAKE) --no-print-directory grade-layout
 	@$(MAKE) --no-print-directory $(FIGURES)/quadrant.png $(FIGURES)/lamprey.png $(FIGURES)/$(ECO_NAME).png \
-	  $(FIGURES)/$(COMPACT).png
+	  $(FIGURES)/$(COMPACT).png $(FIGURES)/$(GRADE_TOP).png
 
 # the ECO's cells over release 1.0's top: added cells red, the places of removed cells blue, from the DEFs
 $(FIGURES)/$(ECO_NAME).png: $(ECO_BUILD)/final.odb $(ECO_START)/final.odb scripts/eco_picture.py
@@ -283,10 +304,15 @@ $(BUILD)/macros/fakeregfile_128x64.lef: $(LEF_DIR)/fakeregfile_128x64.lef
 	@! grep -q 'RECT 0.1 0 8.260 33.600' $@.new
 	@mv $@.new $@
 
-# own checks of the routed levels; the top's folder is set on the command line only (TOP_DIR=...), so that
-# a variable of that name in the environment cannot point the checks at another layout
+# own checks of the routed levels. The folders, level names and core period are set on the command line only
+# (TOP_DIR=...), so that a variable of that name in the environment cannot point the checks at another layout.
+# A level name picks the constraints and macro views that go with its folder.
 CHECKS ?= $(BUILD)/checks
 TOP_DIR = $(BUILD)/lamprey
+PARTITION_DIR = $(BUILD)/quadrant
+TOP_LEVEL = lamprey
+PARTITION_LEVEL = quadrant
+CORE_PERIOD_NS = 1.0
 CHECK_JOBS := 4
 OWN_CHECKS := scan-shift-sim bist-netlist-sim flat-timing level-figures
 SRAM_LIBS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(LIB_DIR)/$(macro).lib)
@@ -294,25 +320,30 @@ SRAM_LIBS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$
 .PHONY: own-checks $(OWN_CHECKS)
 
 scan-shift-sim:
-	python3 -B scripts/scan_shift_sim.py --build $(BUILD) --top-dir $(TOP_DIR) --out $(CHECKS)/scan_shift_sim \
-	  --work $(CHECKS)/netlist_sim --libs '$(CELL_LIBS)' --macro-libs '$(SRAM_LIBS)' --jobs $(CHECK_JOBS)
+	python3 -B scripts/scan_shift_sim.py --build $(BUILD) --top-dir $(TOP_DIR) --partition-dir $(PARTITION_DIR) \
+	  --out $(CHECKS)/scan_shift_sim --work $(CHECKS)/netlist_sim --libs '$(CELL_LIBS)' --macro-libs '$(SRAM_LIBS)' \
+	  --period-ns $(CORE_PERIOD_NS) --jobs $(CHECK_JOBS)
 
 # the derivative's window buffer is two SRAMs
 TOP_SRAMS = $(if $(filter $(COMPACT_BUILD),$(TOP_DIR)),5,4)
 
 bist-netlist-sim:
-	python3 -B scripts/bist_netlist_sim.py --build $(BUILD) --top-dir $(TOP_DIR) --out $(CHECKS)/bist_netlist_sim \
-	  --work $(CHECKS)/netlist_sim --libs '$(CELL_LIBS)' --top-srams $(TOP_SRAMS) --jobs $(CHECK_JOBS)
+	python3 -B scripts/bist_netlist_sim.py --build $(BUILD) --top-dir $(TOP_DIR) --partition-dir $(PARTITION_DIR) \
+	  --out $(CHECKS)/bist_netlist_sim --work $(CHECKS)/netlist_sim --libs '$(CELL_LIBS)' --top-srams $(TOP_SRAMS) \
+	  --period-ns $(CORE_PERIOD_NS) --jobs $(CHECK_JOBS)
 
 flat-timing:
-	python3 -B scripts/flat_timing.py --build $(BUILD) --top-dir $(TOP_DIR) --out $(CHECKS)/flat_timing \
-	  --libs '$(CELL_LIBS)' --macro-libs '$(SRAM_LIBS)' --jobs $(CHECK_JOBS)
+	python3 -B scripts/flat_timing.py --build $(BUILD) --top-dir $(TOP_DIR) --partition-dir $(PARTITION_DIR) \
+	  --constraints constraints/$(TOP_LEVEL) --out $(CHECKS)/flat_timing --libs '$(CELL_LIBS)' \
+	  --macro-libs '$(SRAM_LIBS)' --jobs $(CHECK_JOBS)
 
 level-figures: $(BUILD)/macros/fakeregfile_128x64.lef
-	python3 -B scripts/level_figures.py --build $(BUILD) --top-dir $(TOP_DIR) --out $(CHECKS)/level_figures \
-	  --libs '$(CELL_LIBS)' --quadrant-libs '$(call macro_libs,quadrant)' --lamprey-libs '$(call macro_libs,lamprey)' \
-	  --tech-lef $(TECH_LEF) --cell-lefs '$(CELL_LEFS)' --quadrant-lefs '$(call macro_lefs,quadrant)' \
-	  --lamprey-lefs '$(call macro_lefs,lamprey)' --jobs $(CHECK_JOBS)
+	python3 -B scripts/level_figures.py --build $(BUILD) --top-dir $(TOP_DIR) --partition-dir $(PARTITION_DIR) \
+	  --constraints constraints/$(TOP_LEVEL) --partition-constraints constraints/$(PARTITION_LEVEL) \
+	  --out $(CHECKS)/level_figures --libs '$(CELL_LIBS)' --quadrant-libs '$(call macro_libs,$(PARTITION_LEVEL))' \
+	  --lamprey-libs '$(call macro_libs,$(TOP_LEVEL))' --tech-lef $(TECH_LEF) --cell-lefs '$(CELL_LEFS)' \
+	  --quadrant-lefs '$(call macro_lefs,$(PARTITION_LEVEL))' --lamprey-lefs '$(call macro_lefs,$(TOP_LEVEL))' \
+	  --jobs $(CHECK_JOBS)
 
 # the checks run one after the other, because the two simulations share their builds
 own-checks:
@@ -343,9 +374,18 @@ own-checks-compact: compact-rtl
 	@$(MAKE) --no-print-directory own-checks OWN_CHECKS='$(OWN_CHECKS) xcheck' CHECKS=$(CHECKS)/compact \
 	  TOP_DIR=$(COMPACT_BUILD) XCHECK_DESIGN=designs/$(COMPACT).json XCHECK_DIR=$(CHECKS)/compact/xcheck
 
-# whole sign-off: both levels of release 1.0 to GDS, the ECO of release 1.1 on the top and the derivative of
-# release 1.2 on the partition, then the sign-off command on each, in both power configurations, and the
-# project's own checks on each top. The partition runs first, since the tops find its whole run under its name.
+# and on both levels of the 1.1 GHz grade and its rtl copy, with the simulations at its core period
+.PHONY: own-checks-grade
+own-checks-grade: grade-rtl
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS='$(OWN_CHECKS) xcheck' CHECKS=$(CHECKS)/grade \
+	  TOP_DIR=$(BUILD)/$(GRADE_TOP) PARTITION_DIR=$(BUILD)/$(GRADE_PARTITION) TOP_LEVEL=$(GRADE_TOP) \
+	  PARTITION_LEVEL=$(GRADE_PARTITION) CORE_PERIOD_NS=0.909 TOP_SRAMS=5 \
+	  XCHECK_DESIGN=designs/$(GRADE_TOP).json XCHECK_DIR=$(CHECKS)/grade/xcheck
+
+# whole sign-off: both levels of release 1.0 to GDS, the ECO of release 1.1 on the top, the derivative of
+# release 1.2 on the partition and both levels of release 1.3's grade, then the sign-off command on each, in both
+# power configurations, and the project's own checks on each top. The partitions run first, since the tops find
+# their whole runs under their names.
 # The tops' whole runs go one after the other, because each takes most of the memory, with the shift power runs
 # and the own checks beside them. Every step runs even when one before it fails, and the summary names each.
 # RELEASE=1 runs each whole sign-off at the release bars, with the faults that need a full layout; the shift runs
@@ -361,9 +401,13 @@ signoff_step = scripts/signoff_step.sh $(1) signoff/$(2).toml $(3) $(SIGNOFF) -D
 signoff: signoff-layout
 	@$(MAKE) --no-print-directory eco-layout
 	@$(MAKE) --no-print-directory compact-layout
+	@$(MAKE) --no-print-directory grade-layout
 	@rm -rf $(SIGNOFF) && mkdir -p $(SIGNOFF)
 	@{ $(call signoff_step,quadrant,quadrant,$(SIGNOFF_CORES),$(release_option)); echo $$? > $(SIGNOFF)/status.quadrant; } & \
 	{ $(call signoff_step,quadrant_shift,quadrant,2,$(shift_options)); echo $$? > $(SIGNOFF)/status.quadrant_shift; } & \
+	{ $(call signoff_step,quadrant_1100,quadrant_1100,$(SIGNOFF_CORES),$(release_option)); \
+	  echo $$? > $(SIGNOFF)/status.quadrant_1100; } & \
+	{ $(call signoff_step,quadrant_1100_shift,quadrant_1100,2,$(shift_options)); echo $$? > $(SIGNOFF)/status.quadrant_1100_shift; } & \
 	{ $(MAKE) --no-print-directory own-checks > $(SIGNOFF)/own_checks.log 2>&1; echo $$? > $(SIGNOFF)/status.own_checks; } & \
 	wait
 	@{ $(call signoff_step,lamprey,lamprey,$(SIGNOFF_CORES),$(release_option)); echo $$? > $(SIGNOFF)/status.lamprey; } & \
@@ -382,7 +426,14 @@ signoff: signoff-layout
 	{ $(MAKE) --no-print-directory own-checks-compact > $(SIGNOFF)/own_checks_compact.log 2>&1; \
 	  echo $$? > $(SIGNOFF)/status.own_checks_compact; } & \
 	wait
-	@cat $(SIGNOFF)/own_checks.log $(SIGNOFF)/own_checks_eco.log $(SIGNOFF)/own_checks_compact.log | grep -E '^(PASS|FAIL|[0-9]+ passed)' | sed 's/^/own checks: /'
+	@{ $(call signoff_step,lamprey_1100,lamprey_1100,$(SIGNOFF_CORES),$(release_option)); \
+	  echo $$? > $(SIGNOFF)/status.lamprey_1100; } & \
+	{ $(call signoff_step,lamprey_1100_shift,lamprey_1100,3,$(shift_options)); \
+	  echo $$? > $(SIGNOFF)/status.lamprey_1100_shift; } & \
+	{ $(MAKE) --no-print-directory own-checks-grade > $(SIGNOFF)/own_checks_grade.log 2>&1; \
+	  echo $$? > $(SIGNOFF)/status.own_checks_grade; } & \
+	wait
+	@cat $(SIGNOFF)/own_checks.log $(SIGNOFF)/own_checks_eco.log $(SIGNOFF)/own_checks_compact.log $(SIGNOFF)/own_checks_grade.log | grep -E '^(PASS|FAIL|[0-9]+ passed)' | sed 's/^/own checks: /'
 	@passed=0; failed=0; \
 	for status in $(SIGNOFF)/status.*; do \
 	  if [ "$$(cat $$status)" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAIL $${status##*.}"; fi; \

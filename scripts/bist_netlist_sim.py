@@ -86,6 +86,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--top-dir", help="the top's layout folder (default: BUILD/lamprey)")
+    parser.add_argument("--partition-dir", help="the partition's layout folder (default: BUILD/quadrant)")
     parser.add_argument("--out", required=True)
     parser.add_argument("--work", help="simulation builds, shared between the checks (default: --out)")
     parser.add_argument("--libs", required=True, help="the cell liberty files, space separated")
@@ -93,16 +94,18 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--top-srams", type=int, default=SRAMS["lamprey"], help="SRAMs of the top's own logic")
+    parser.add_argument("--period-ns", type=float, default=1.0, help="the core clock's period")
     arguments = parser.parse_args()
 
     results = Results()
     start = time.time()
     work = arguments.work or arguments.out
     top_dir = arguments.top_dir or os.path.join(arguments.build, "lamprey")
+    partition_dir = arguments.partition_dir or os.path.join(arguments.build, "quadrant")
     os.makedirs(arguments.out, exist_ok=True)
     os.makedirs(work, exist_ok=True)
     try:
-        paths = gate_sim.netlists([os.path.join(arguments.build, "quadrant"), top_dir])
+        paths = gate_sim.netlists([partition_dir, top_dir])
         models = [os.path.join(arguments.models, name + ".sv") for name in MACROS]
         modules = netlist.read_modules(paths)
         cells = os.path.join(work, "cells.v")
@@ -118,7 +121,8 @@ def main():
 
         # memory test on the project's models
         tb = os.path.join(SCRIPTS, "lamprey_netlist_tb.sv")
-        plusargs = ["+test=bist", f"+clear={CLEAR_CYCLES}", f"+timeout={TIMEOUT_CYCLES}"]
+        plusargs = ["+test=bist", f"+clear={CLEAR_CYCLES}", f"+timeout={TIMEOUT_CYCLES}",
+                    f"+period_ns={arguments.period_ns}"]
         binary = gate_sim.build("lamprey_netlist_tb", [tb, cells, *models, *paths],
                                 os.path.join(work, "lamprey"), arguments.jobs)
         found = outcome(gate_sim.simulate(binary, plusargs, os.path.join(arguments.out, "bist.log"), arguments.seed))

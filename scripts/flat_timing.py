@@ -24,10 +24,10 @@ FIGURES = {
 
 
 # the timing script reads each level below one folder, so links there name the partition's and the top's
-def level_folders(arguments, top_dir):
+def level_folders(arguments, partition_dir, top_dir):
     folder = os.path.join(arguments.out, "levels")
     os.makedirs(folder, exist_ok=True)
-    for level, source in (("quadrant", os.path.join(arguments.build, "quadrant")), ("lamprey", top_dir)):
+    for level, source in (("quadrant", partition_dir), ("lamprey", top_dir)):
         link = os.path.join(folder, level)
         if os.path.lexists(link):
             os.remove(link)
@@ -39,7 +39,7 @@ def session(arguments, levels, mode, corner):
     out = os.path.join(arguments.out, mode, corner)
     os.makedirs(out, exist_ok=True)
     environment = dict(os.environ, BUILD_DIR=levels, MODE=mode, CORNER=corner, OUT_DIR=out,
-                       CELL_LIBS=arguments.libs, MACRO_LIBS=arguments.macro_libs)
+                       CONSTRAINTS=arguments.constraints, CELL_LIBS=arguments.libs, MACRO_LIBS=arguments.macro_libs)
     log = os.path.join(out, "sta.log")
     start = time.time()
     with open(log, "w") as handle:
@@ -66,6 +66,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--top-dir", help="the top's layout folder (default: BUILD/lamprey)")
+    parser.add_argument("--partition-dir", help="the partition's layout folder (default: BUILD/quadrant)")
+    parser.add_argument("--constraints", default="constraints/lamprey", help="the top's mode constraints folder")
     parser.add_argument("--out", required=True)
     parser.add_argument("--libs", required=True, help="the cell liberty files of the slow corner, space separated")
     parser.add_argument("--macro-libs", required=True, help="the srams' liberty files, space separated")
@@ -75,14 +77,16 @@ def main():
     results = Results()
     start = time.time()
     top_dir = arguments.top_dir or os.path.join(arguments.build, "lamprey")
-    needed = [os.path.join(folder, name) for folder in (os.path.join(arguments.build, "quadrant"), top_dir)
+    partition_dir = arguments.partition_dir or os.path.join(arguments.build, "quadrant")
+    needed = [os.path.join(folder, name) for folder in (partition_dir, top_dir)
               for name in ("final.v", "final_slow.spef", "final_fast.spef")]
+    needed += [os.path.join(arguments.constraints, mode + ".sdc") for mode in MODES]
     missing = [path for path in needed if not os.path.exists(path)]
     if missing:
         results.judge(False, "flat timing", f"missing {' '.join(missing)}")
         return results.summary("flat timing", time.time() - start)
 
-    levels = level_folders(arguments, top_dir)
+    levels = level_folders(arguments, partition_dir, top_dir)
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
         sessions = list(pool.map(lambda pair: session(arguments, levels, *pair),
                                  [(mode, corner) for corner in CORNERS for mode in MODES]))

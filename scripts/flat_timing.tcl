@@ -33,7 +33,7 @@ foreach line [split $annotation "\n"] {
 puts "unannotated drivers with loads $unannotated"
 
 set ::clock_tree_built 1
-read_sdc constraints/lamprey/$mode.sdc
+read_sdc $::env(CONSTRAINTS)/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # the partition's regfile has a typical view only, like the top's srams, but the top's

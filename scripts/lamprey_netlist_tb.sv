@@ -1,7 +1,9 @@
 module lamprey_netlist_tb;
   timeunit 1ns;
-  timeprecision 1ps;
+  // half of a 0.909 ns core period is 454.5 ps
+  timeprecision 100fs;
 
+  real           period_ns = 1.0;
   logic          clk_core = 1'b0;
   logic          clk_sensor = 1'b0;
   logic          clk_reg = 1'b0;
@@ -24,7 +26,11 @@ module lamprey_netlist_tb;
   logic          reg_ack;
   logic [31:0]   reg_rdata;
 
-  always #0.5 clk_core = !clk_core;
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_core = !clk_core;
+  end
+
   always #2 clk_sensor = !clk_sensor;
   always #5 clk_reg = !clk_reg;
 
@@ -79,7 +85,7 @@ module lamprey_netlist_tb;
 
   always @(gates) begin
     if (watch_gates) begin
-      $display("gates %0.3f %05b", $realtime, gates);
+      $display("gates %0.4f %05b", $realtime, gates);
     end
   end
 
@@ -91,15 +97,15 @@ module lamprey_netlist_tb;
   assign quadrant_fail = {dut.u_quadrant3.mbist_fail, dut.u_quadrant2.mbist_fail,
                           dut.u_quadrant1.mbist_fail, dut.u_quadrant0.mbist_fail};
 
-  // resets released between clock edges
+  // resets released between core clock edges
   task automatic release_resets();
-    #20.25;
+    #(20.25 * period_ns);
     rst_core_n = 1'b1;
     rst_sensor_n = 1'b1;
     rst_reg_n = 1'b1;
   endtask
 
-  // scan_in is driven and scan_out strobed 2 ns after each rising edge of scan_clk
+  // scan_in is driven and scan_out strobed two core cycles after each rising edge of scan_clk
   task automatic shift(int cycles);
     logic [63:0] pattern;
 
@@ -110,7 +116,7 @@ module lamprey_netlist_tb;
     repeat (4) @(posedge scan_clk);
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(posedge scan_clk);
-      #2;
+      #(2 * period_ns);
       pattern = {$urandom, $urandom};
       $display("shift %0d %09h %09h", cycle, scan_out, pattern[35:0]);
       scan_in = pattern[35:0];

@@ -11,7 +11,7 @@ link_design $level
 read_spef $build/$level/final_$role.spef
 
 set ::clock_tree_built 1
-read_sdc constraints/$level/$::env(MODE).sdc
+read_sdc $::env(CONSTRAINTS)/$::env(MODE).sdc
 set_propagated_clock [all_clocks]
 
 # latency of a clock pin for each clock that reaches it rising, midway between early and late arrival

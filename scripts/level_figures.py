@@ -67,7 +67,8 @@ def clocks(arguments, levels, level, corner, mode):
     macro_libs = {"quadrant": arguments.quadrant_libs, "lamprey": arguments.lamprey_libs}[level]
     text = run(["sta", "-no_splash", "-threads", "1", "-exit", os.path.join(SCRIPTS, "level_clocks.tcl")],
                {"LEVEL": level, "BUILD_DIR": levels, "CORNER": corner, "MODE": mode,
-                "CELL_LIBS": arguments.libs, "MACRO_LIBS": macro_libs},
+                "CONSTRAINTS": arguments.constraint_folders[level], "CELL_LIBS": arguments.libs,
+                "MACRO_LIBS": macro_libs},
                os.path.join(arguments.out, f"clocks_{level}_{mode}_{corner}.log"))
     unread = re.search(r"^unread (\d+)(.*)$", text, re.M)
     found = [(name, int(count), float(low), float(high), float(mean)) for name, count, low, high, mean in
@@ -101,6 +102,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--top-dir", help="the top's layout folder (default: BUILD/lamprey)")
+    parser.add_argument("--partition-dir", help="the partition's layout folder (default: BUILD/quadrant)")
+    parser.add_argument("--constraints", default="constraints/lamprey", help="the top's mode constraints folder")
+    parser.add_argument("--partition-constraints", default="constraints/quadrant",
+                        help="the partition's mode constraints folder")
     parser.add_argument("--out", required=True)
     parser.add_argument("--libs", required=True, help="the cell liberty files of the slow corner")
     parser.add_argument("--quadrant-libs", required=True, help="the partition's sram liberty files")
@@ -116,8 +121,9 @@ def main():
     results = Results()
     start = time.time()
     os.makedirs(arguments.out, exist_ok=True)
-    arguments.folders = {"quadrant": os.path.join(arguments.build, "quadrant"),
+    arguments.folders = {"quadrant": arguments.partition_dir or os.path.join(arguments.build, "quadrant"),
                          "lamprey": arguments.top_dir or os.path.join(arguments.build, "lamprey")}
+    arguments.constraint_folders = {"quadrant": arguments.partition_constraints, "lamprey": arguments.constraints}
     try:
         levels = level_folders(arguments)
         sessions = [(level, corner, mode) for level in LEVELS for mode in CLOCK_MODES[level] for corner in CORNERS]

@@ -16,9 +16,6 @@ MACROS = ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"]
 QUADRANT_CHAINS = 8
 TOP_CHAINS = 4
 QUADRANTS = 4
-PHASE_NS = 1.0
-SHIFT_NS = 4.0
-PULSE_NS = 0.5
 COMPARED_BITS = 256
 
 
@@ -109,8 +106,9 @@ def seen_latency(index, inverted, records, longest):
     return None
 
 
-# each gate output pulses for half a core cycle in every shift cycle, gate q rising q ns after gate 0
-def check_phases(lines, cycles, results):
+# each gate output pulses for half a core cycle once in four, gate q rising q core cycles after gate 0,
+# to the 0.1 ps that the bench prints
+def check_phases(lines, cycles, period_ns, results):
     rises = {gate: [] for gate in range(5)}
     falls = {gate: [] for gate in range(5)}
     previous = None
@@ -129,18 +127,20 @@ def check_phases(lines, cycles, results):
         previous = bits
     names = [f"phase{gate}_clk" for gate in range(4)] + ["top gate"]
     phase0 = rises[0]
+    shift_ns = round(QUADRANTS * period_ns, 4)
+    pulse_ns = round(period_ns / 2, 4)
     for gate in range(5):
-        offset = 0.0 if gate == 4 else gate * PHASE_NS
+        offset = 0.0 if gate == 4 else round(gate * period_ns, 4)
         times = rises[gate]
-        gaps = {round(later - earlier, 3) for earlier, later in zip(times, times[1:])}
+        gaps = {round(later - earlier, 4) for earlier, later in zip(times, times[1:])}
         offsets = set()
         for rise in times:
             before = [start for start in phase0 if start <= rise]
             if before:
-                offsets.add(round(rise - before[-1], 3))
-        widths = {round(fall - rise, 3) for rise, fall in zip(times, [f for f in falls[gate] if f > times[0]])} \
+                offsets.add(round(rise - before[-1], 4))
+        widths = {round(fall - rise, 4) for rise, fall in zip(times, [f for f in falls[gate] if f > times[0]])} \
             if times else set()
-        passed = len(times) >= cycles and gaps == {SHIFT_NS} and offsets == {offset} and widths == {PULSE_NS}
+        passed = len(times) >= cycles and gaps == {shift_ns} and offsets == {offset} and widths == {pulse_ns}
         results.judge(passed, f"clock {names[gate]}",
                       f"{len(times)} pulses, periods {sorted(gaps)} ns, after phase 0 by {sorted(offsets)} ns, "
                       f"high {sorted(widths)} ns")
@@ -150,6 +150,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--top-dir", help="the top's layout folder (default: BUILD/lamprey)")
+    parser.add_argument("--partition-dir", help="the partition's layout folder (default: BUILD/quadrant)")
     parser.add_argument("--out", required=True)
     parser.add_argument("--work", help="simulation builds, shared between the checks (default: --out)")
     parser.add_argument("--libs", required=True, help="the cell liberty files, space separated")
@@ -157,16 +158,18 @@ def main():
     parser.add_argument("--models", default="models")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--period-ns", type=float, default=1.0, help="the core clock's period in the top's bench")
     arguments = parser.parse_args()
 
     results = Results()
     start = time.time()
     work = arguments.work or arguments.out
     top_dir = arguments.top_dir or os.path.join(arguments.build, "lamprey")
+    partition_dir = arguments.partition_dir or os.path.join(arguments.build, "quadrant")
     os.makedirs(arguments.out, exist_ok=True)
     os.makedirs(work, exist_ok=True)
     try:
-        paths = gate_sim.netlists([os.path.join(arguments.build, "quadrant"), top_dir])
+        paths = gate_sim.netlists([partition_dir, top_dir])
         models = [os.path.join(arguments.models, name + ".sv") for name in MACROS]
         modules = netlist.read_modules(paths)
         cells = os.path.join(work, "cells.v")
@@ -174,7 +177,7 @@ def main():
         outputs = netlist.liberty_outputs(arguments.libs.split() + arguments.macro_libs.split())
         design = netlist.Design(modules, outputs)
 
-        stitched = stitched_lengths(os.path.join(arguments.build, "quadrant", "reports", "chains.txt"))
+        stitched = stitched_lengths(os.path.join(partition_dir, "reports", "chains.txt"))
         chains = quadrant_chains(design, stitched, results)
         cycles = max(length for length, _ in chains) + COMPARED_BITS + 8
         binary = gate_sim.build("quadrant_netlist_tb",
@@ -191,10 +194,10 @@ def main():
         binary = gate_sim.build("lamprey_netlist_tb",
                                 [os.path.join(SCRIPTS, "lamprey_netlist_tb.sv"), cells, *models, *paths],
                                 os.path.join(work, "lamprey"), arguments.jobs)
-        lines = gate_sim.simulate(binary, ["+test=shift", f"+cycles={cycles}"],
+        lines = gate_sim.simulate(binary, ["+test=shift", f"+cycles={cycles}", f"+period_ns={arguments.period_ns}"],
                                   os.path.join(arguments.out, "lamprey.log"), arguments.seed)
         check_chains("top", chains, shift_records(lines), results)
-        check_phases(lines, cycles, results)
+        check_phases(lines, cycles, arguments.period_ns, results)
     except (gate_sim.SimError, netlist.NetlistError, OSError) as error:
         results.judge(False, "scan shift simulation", str(error))
     return results.summary("scan shift simulation", time.time() - start)
