@@ -10,7 +10,8 @@ comma := ,
 ci_function := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 ci_steps := lock quadrant-function lamprey-function quadrant-flow quadrant-equivalence \
-  quadrant-early quadrant-floorplan lamprey-synthesis lamprey-early eco-function compact-function
+  quadrant-early quadrant-floorplan lamprey-synthesis lamprey-early eco-function compact-function \
+  grade-quadrant-function grade-lamprey-function
 
 # $(call ci_step,NAME,STEPS THAT MUST HAVE PASSED,COMMAND)
 define ci_step
@@ -86,3 +87,17 @@ $(ci_dir)/compact-function.result:
 	$(call ci_step,compact-function,,$(MAKE) --no-print-directory compact-rtl \
 	  && signoff run signoff/lamprey_compact.toml -D build=$(BUILD) --only $(ci_function) \
 	  -j $(CI_SIGNOFF_CORES) --out $(ci_dir)/signoff/lamprey_compact)
+
+# release 1.3: the 1.1 GHz grade, whose rtl copy holds release 1.2's and the grade's patches, and whose
+# benches run at the grade's period
+grade_function := lock,design,bench
+
+$(ci_dir)/grade-quadrant-function.result:
+	$(call ci_step,grade-quadrant-function,,$(MAKE) --no-print-directory grade-rtl \
+	  && signoff run signoff/quadrant_1100.toml -D build=$(BUILD) --only $(grade_function) \
+	  -j $(CI_SIGNOFF_CORES) --out $(ci_dir)/signoff/quadrant_1100)
+
+$(ci_dir)/grade-lamprey-function.result: $(ci_dir)/grade-quadrant-function.result
+	$(call ci_step,grade-lamprey-function,,$(MAKE) --no-print-directory grade-rtl \
+	  && signoff run signoff/lamprey_1100.toml -D build=$(BUILD) --only $(grade_function) \
+	  -j $(CI_SIGNOFF_CORES) --out $(ci_dir)/signoff/lamprey_1100)

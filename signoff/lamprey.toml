@@ -3,6 +3,9 @@ design = "designs/lamprey.json"
 
 [vars]
 build = "build"
+# the partition's level and the constraints' folder
+partition = "quadrant"
+constraints = "lamprey"
 # power workload: func, or shift for the second power configuration
 workload = "func"
 

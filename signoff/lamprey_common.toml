@@ -1,18 +1,18 @@
 [[mode]]
 name = "func"
-sdc = ["constraints/lamprey/func.sdc"]
+sdc = ["constraints/$constraints/func.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/lamprey/bist.sdc"]
+sdc = ["constraints/$constraints/bist.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/lamprey/capture.sdc"]
+sdc = ["constraints/$constraints/capture.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/lamprey/shift.sdc"]
+sdc = ["constraints/$constraints/shift.sdc"]
 
 # bist status outputs take the stream's budget
 [[timing.port]]
@@ -95,9 +95,10 @@ lef = "$build/macros/fakeregfile_128x64.lef"
 
 [[macro]]
 name = "quadrant"
-lef = "$build/quadrant/views/quadrant.lef"
-gds = "$build/quadrant/final.gds"
-lib = { slow = "$build/quadrant/views/quadrant_slow.lib", typical = "$build/quadrant/views/quadrant_typical.lib", fast = "$build/quadrant/views/quadrant_fast.lib" }
+lef = "$build/$partition/views/quadrant.lef"
+report = "$build/signoff/$partition/report.json"
+gds = "$build/$partition/final.gds"
+lib = { slow = "$build/$partition/views/quadrant_slow.lib", typical = "$build/$partition/views/quadrant_typical.lib", fast = "$build/$partition/views/quadrant_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

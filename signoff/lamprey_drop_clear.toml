@@ -4,6 +4,9 @@ design = "designs/lamprey_drop_clear.json"
 
 [vars]
 build = "build"
+# the partition's level and the constraints' folder
+partition = "quadrant"
+constraints = "lamprey"
 # power workload: func, or shift for the second power configuration
 workload = "func"
 
