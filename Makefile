@@ -377,10 +377,32 @@ own-checks-compact: compact-rtl
 # and on both levels of the 1.1 GHz grade and its rtl copy, with the simulations at its core period
 .PHONY: own-checks-grade
 own-checks-grade: grade-rtl
-	@$(MAKE) --no-print-directory own-checks OWN_CHECKS='$(OWN_CHECKS) xcheck' CHECKS=$(CHECKS)/grade \
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS='$(OWN_CHECKS) xcheck stream-bench' CHECKS=$(CHECKS)/grade \
 	  TOP_DIR=$(BUILD)/$(GRADE_TOP) PARTITION_DIR=$(BUILD)/$(GRADE_PARTITION) TOP_LEVEL=$(GRADE_TOP) \
 	  PARTITION_LEVEL=$(GRADE_PARTITION) CORE_PERIOD_NS=0.909 TOP_SRAMS=5 \
 	  XCHECK_DESIGN=designs/$(GRADE_TOP).json XCHECK_DIR=$(CHECKS)/grade/xcheck
+
+# the grade's stream bench on its rtl copy's stream module, each run on its own; a run that fails or hangs
+# fails the target
+STREAM_BENCH_DIR = $(CHECKS)/stream_bench
+STREAM_RUNS := ready_high+first_beat_cycles=3 ready_low_first_beat ready_toggle ready_random+seed=1 \
+  ready_random+seed=2 ready_random+seed=3 core_reset
+
+.PHONY: stream-bench
+stream-bench:
+	@mkdir -p $(STREAM_BENCH_DIR)
+	@failed=0; \
+	for run in $(STREAM_RUNS); do \
+	  name=$${run%%+*}; options=$$(echo "+test=$$run" | sed 's/+\([a-z_]*=\)/ +\1/g; s/^+test= /+test=/'); \
+	  log=$(STREAM_BENCH_DIR)/$$(echo $$run | tr '+=' '__').log; \
+	  if timeout 120 $(SIM) $(SIM_FLAGS) --top stream_tb grade/tb/stream_tb.sv $(GRADE_RTL_DIR)/rtl/top/axis_stream.sv \
+	    $$options > $$log 2>&1 && grep -qx PASS $$log; then \
+	    echo "PASS stream $$run"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL stream $$run ($$log)"; grep -m 3 -E 'FAIL|MISMATCH|error' $$log | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
 
 # whole sign-off: both levels of release 1.0 to GDS, the ECO of release 1.1 on the top, the derivative of
 # release 1.2 on the partition and both levels of release 1.3's grade, then the sign-off command on each, in both

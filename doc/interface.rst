@@ -102,6 +102,17 @@ of column ``b`` of the window's row ``r`` half ``c`` for beat ``2r + c``, so col
 window. ``m_axis_tlast`` is high on beat 63 and ``m_axis_tuser`` on beat 0 of window 0. The receiver may
 hold ``m_axis_tready`` low for any time.
 
+With the output stage empty, ``m_axis_tvalid`` rises with beat 0 of a window two ``clk_core`` cycles after
+the first cycle in which the window's slot in the window buffer is full, and with ``m_axis_tready`` held
+high the window's 64 beats leave in 64 consecutive cycles. A core reset ends the current packet without
+``m_axis_tlast``, and the first packet after the reset is window 0 from its beat 0.
+
+On the 1.1 GHz grade every ``m_axis_*`` output comes straight from a register of an output stage that
+holds two beats, and ``m_axis_tready`` drives only that stage's load enables, so the receiver sees no
+combinational path from ``m_axis_tready``. The first beat's latency and the beat timing are those above.
+The grade's stream resets from the core reset synchronizer itself, so ``m_axis_tvalid`` is low from the
+first ``clk_core`` rising edge after ``rst_core_n`` falls, where releases 1.0 to 1.2 take one edge more.
+
 Register port
 -------------
 
@@ -133,6 +144,9 @@ address  name              access reset      meaning
 0x12     ``WIN_POS_2``     R      0x00E0     the same for window 2
 0x13     ``WIN_POS_3``     R      0xE0E0     the same for window 3
 ======== ================= ====== ========== ==============================================================
+
+Tick, half-life, filter window and decay are counted in ``clk_core`` cycles and ticks. On the 1.1 GHz grade
+a tick of the same length in ns takes a ``TICK_PERIOD`` 10% higher than at 1.0 GHz.
 
 Access WC means that a read has no effect and a write of any data clears the register. The clear is new in
 release 1.1; in release 1.0 these four addresses ignore writes. A count is kept on the lane's ``clk_sensor``

@@ -100,4 +100,5 @@ $(ci_dir)/grade-quadrant-function.result:
 $(ci_dir)/grade-lamprey-function.result: $(ci_dir)/grade-quadrant-function.result
 	$(call ci_step,grade-lamprey-function,,$(MAKE) --no-print-directory grade-rtl \
 	  && signoff run signoff/lamprey_1100.toml -D build=$(BUILD) --only $(grade_function) \
-	  -j $(CI_SIGNOFF_CORES) --out $(ci_dir)/signoff/lamprey_1100)
+	  -j $(CI_SIGNOFF_CORES) --out $(ci_dir)/signoff/lamprey_1100 \
+	  && $(MAKE) --no-print-directory stream-bench CHECKS=$(ci_dir))

@@ -20,7 +20,14 @@ set_false_path -from [get_ports test_mode] -to [get_ports scan_clk]
 
 # test pins into the slow domains
 # test_mode and scan_en are held by case analysis in every mode that sign-off times, and the sensor and
-# register-port registers take them only in capture and shift, on the phase clocks. Left free here, their
-# paths into those registers would fall under the one-period bound of the crossings, counted from the core
-# clock's latency at the reference register once the tree is built, a bound that no mode has.
-set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks {clk_sensor clk_reg}]
+# register-port registers take them, and a chain head's scan_in, only in capture and shift, on the phase
+# clocks. Left free here, their paths into those registers would fall under the one-period bound of the
+# crossings, counted from the core clock's latency at the reference register once the tree is built, a
+# bound that no mode has.
+set_false_path -from [get_ports {test_mode scan_en scan_in*}] -to [get_clocks {clk_sensor clk_reg}]
+
+# static test mode
+# test_mode reaches the stream's registers through the core reset synchronizer's test bypass, since the
+# stream resets from the synchronizer itself. The pin is static in every mode that sign-off times, where
+# the functional path starts at the synchronizer's register, so the layout times no setup from it.
+set_false_path -setup -from [get_ports test_mode]
