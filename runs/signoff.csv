@@ -68,3 +68,18 @@ quadrant,setup_slack_ns,0.093241
 quadrant,synth_cells,15831
 quadrant,timed_endpoints,31409
 quadrant,wire_length_um,174030
+quadrant-1100,bench_events_per_kcycle,1000
+quadrant-1100,bench_shift_end_ns,1823.2
+quadrant-1100,bench_shift_start_ns,4.1
+quadrant-1100,cell_area_um2,2790.32
+quadrant-1100,core_area_um2,10771.9
+quadrant-1100,die_area_um2,11220.8
+quadrant-1100,excepted_endpoints,0
+quadrant-1100,exceptions,12
+quadrant-1100,hold_slack_ns,0.010476
+quadrant-1100,period_ns,0.909
+quadrant-1100,power_mw,36.8128
+quadrant-1100,setup_slack_ns,0.069779
+quadrant-1100,synth_cells,16129
+quadrant-1100,timed_endpoints,31409
+quadrant-1100,wire_length_um,175430
