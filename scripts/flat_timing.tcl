@@ -44,6 +44,10 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 report_checks -path_delay max -group_path_count 3 -digits 3 > $out/setup_paths.txt
 report_checks -path_delay min -group_path_count 3 -digits 3 > $out/hold_paths.txt
 report_check_types -violators > $out/violators.txt
+
+# the stream's ready input, whose hold the top repairs against its own reference register, while this
+# reading takes the reference from every register of the flat design
+report_checks -from [get_ports m_axis_tready] -path_delay min -format full_clock_expanded -digits 3 > $out/ready_hold.txt
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -max -digits 3

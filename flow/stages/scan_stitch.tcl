@@ -47,6 +47,20 @@ if {[info exists scan_tail_avoid]} {
   }]
 }
 
+# A chain's first flop takes its scan_in port, which is timed against the core clock outside test. Where a
+# level names flops of slower clocks there, whose crossing bound from the core clock the port's budget would
+# fill, the first other flop of the chain moves to its head.
+if {[info exists scan_head_avoid]} {
+  set chains [lmap members $chains {
+    set first -1
+    while {[incr first] < [llength $members] && [matches_any [[lindex $members $first 0] getName] $scan_head_avoid]} {}
+    if {$first < [llength $members]} {
+      set members [concat [list [lindex $members $first]] [lreplace $members $first $first]]
+    }
+    set members
+  }]
+}
+
 set report [open $build/reports/chains.txt w]
 set chain 0
 foreach members $chains {
