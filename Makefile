@@ -396,7 +396,7 @@ stream-bench:
 	  name=$${run%%+*}; options=$$(echo "+test=$$run" | sed 's/+\([a-z_]*=\)/ +\1/g; s/^+test= /+test=/'); \
 	  log=$(STREAM_BENCH_DIR)/$$(echo $$run | tr '+=' '__').log; \
 	  if timeout 120 $(SIM) $(SIM_FLAGS) --top stream_tb grade/tb/stream_tb.sv $(GRADE_RTL_DIR)/rtl/top/axis_stream.sv \
-	    $$options > $$log 2>&1 && grep -qx PASS $$log; then \
+	    $$options > $$log 2>&1 && grep -qx "BENCH PASS" $$log; then \
 	    echo "PASS stream $$run"; \
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL stream $$run ($$log)"; grep -m 3 -E 'FAIL|MISMATCH|error' $$log | sed 's/^/  /'; \

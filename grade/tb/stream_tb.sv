@@ -356,10 +356,10 @@ module stream_tb;
       $display("FIGURE beats_per_kcycle %0d", burst_total * 1000 / burst_ready_cycles);
     end
     if (errors == 0) begin
-      $display("PASS");
+      $display("BENCH PASS");
       $finish;
     end else begin
-      $display("FAIL %0d errors", errors);
+      $display("BENCH FAIL %0d errors", errors);
       $fatal(1, "stream_tb %s failed", test);
     end
   endtask
