@@ -382,13 +382,21 @@ own-checks-grade: grade-rtl
 	  PARTITION_LEVEL=$(GRADE_PARTITION) CORE_PERIOD_NS=0.909 TOP_SRAMS=5 \
 	  XCHECK_DESIGN=designs/$(GRADE_TOP).json XCHECK_DIR=$(CHECKS)/grade/xcheck
 
+# the stream ready's hold read from the top alone at FF, with the reference register that the top's own
+# reading takes for its budget; flat timing reports the same path from the flat reading's reference
+ready-reference:
+	$(call pnr_env,$(TOP_LEVEL)) BUILD_DIR=$(TOP_DIR) PARTITION_DIR=$(PARTITION_DIR) OUT_DIR=$(CHECKS)/ready_reference \
+	  CONSTRAINTS=constraints/$(TOP_LEVEL) MACRO_LIBS='$(SRAM_LIBS)' sta -no_splash -threads 1 -exit \
+	  scripts/ready_reference.tcl > $(CHECKS)/ready_reference.log 2>&1 || { tail -5 $(CHECKS)/ready_reference.log; exit 1; }
+	@grep '^top ' $(CHECKS)/ready_reference.log
+
 # the grade's stream bench on its rtl copy's stream module, each run on its own; a run that fails or hangs
 # fails the target
 STREAM_BENCH_DIR = $(CHECKS)/stream_bench
 STREAM_RUNS := ready_high+first_beat_cycles=3 ready_low_first_beat ready_toggle ready_random+seed=1 \
   ready_random+seed=2 ready_random+seed=3 core_reset
 
-.PHONY: stream-bench
+.PHONY: stream-bench ready-reference
 stream-bench:
 	@mkdir -p $(STREAM_BENCH_DIR)
 	@failed=0; \
