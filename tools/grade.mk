@@ -95,3 +95,9 @@ grade-placed:
 grade-layout:
 	@$(MAKE) --no-print-directory grade-partition
 	@$(MAKE) --no-print-directory $(BUILD)/lamprey_1100/final.gds $(BUILD)/lamprey_1100/views/lamprey.lef
+
+# release 1.2's top against release 1.1's, cell by cell and module by module, at nine seeds of synthesis
+.PHONY: cell-count
+cell-count:
+	@$(MAKE) --no-print-directory eco-rtl compact-rtl views-quadrant
+	PLATFORM_DIR=$(PLATFORM_DIR) tools/cell_count/run.sh $(BUILD) 4
