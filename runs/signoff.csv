@@ -17,6 +17,24 @@ lamprey,setup_slack_ns,0.046513
 lamprey,synth_cells,15423
 lamprey,timed_endpoints,43348
 lamprey,wire_length_um,256252
+lamprey-1100,bench_burst_end_ns,11877
+lamprey-1100,bench_burst_start_ns,1879
+lamprey-1100,bench_events_per_us,1000
+lamprey-1100,bench_shift_end_ns,5541
+lamprey-1100,bench_shift_start_ns,79
+lamprey-1100,cell_area_um2,3459.25
+lamprey-1100,core_area_um2,11275.8
+lamprey-1100,die_area_um2,59198.1
+lamprey-1100,excepted_endpoints,6932
+lamprey-1100,exceptions,25
+lamprey-1100,hold_slack_ns,0.00956
+lamprey-1100,max_delays_ns,0.909
+lamprey-1100,period_ns,0.909
+lamprey-1100,power_mw,176.966
+lamprey-1100,setup_slack_ns,0.02996
+lamprey-1100,synth_cells,16706
+lamprey-1100,timed_endpoints,44756
+lamprey-1100,wire_length_um,221059
 lamprey-compact,bench_burst_end_ns,12057
 lamprey-compact,bench_burst_start_ns,2059
 lamprey-compact,bench_events_per_us,1000
