@@ -442,6 +442,44 @@ the functional and BIST port slacks by up to 10.4 ps and the worst hold at FF by
 side (``make handoff-corners-compact``). The partition's views are release 1.0's, under
 ``handoff/quadrant/``. What of release 1.2 is signed off is in the README.
 
+Release 1.3
+-----------
+
+Release 1.3 is a 1.1 GHz grade of release 1.2: the same ports, registers, modes, outline, pins, grid and
+SRAMs, with ``clk_core`` at 0.909 ns. ``clk_sensor`` stays at 4 ns and ``clk_reg`` at 10 ns, and every port
+budget is release 1.2's in ns. Both levels are laid out anew, the partition as ``quadrant_1100`` in its
+released outline and the top as ``lamprey_1100``, and their modules are still ``quadrant`` and
+``lamprey``, so the grade's views replace release 1.2's at the chip. The figures here come from the
+grade's layouts, built by the flow at commit bccb717, and from their whole sign-off (the run record
+Release 1.3: 1.1 GHz grade).
+
+================================ ===========================================================================
+item                             differs from release 1.2
+================================ ===========================================================================
+core clock                       0.909 ns in func and bist, and in capture and shift as the top's
+                                 constraints time it
+stream                           every ``m_axis_*`` output leaves a register of a two-beat output stage,
+                                 and ``m_axis_tready`` reaches only that stage's enables; beat timing and
+                                 first-beat latency as release 1.2
+core reset                       ``m_axis_tvalid`` falls at the first ``clk_core`` edge of a core reset,
+                                 one edge earlier
+partition boundary               the top's share of a boundary path stays 300 ps, the partition's falls to
+                                 609 ps
+test clocks                      timed with the phases 3.636 ns long and 0.909 ns apart; a tester that
+                                 drives ``clk_core`` at 1.0 ns shifts at 250 MHz with phases 1 ns apart
+power in the burst and in shift  177.0 mW with 1.13% drop (7.88 mV), and the shift figure of the run record
+``TICK_PERIOD``                  10% higher than at 1.0 GHz for a tick of the same length in ns
+================================ ===========================================================================
+
+Pins, their order and layers, the abstract's size and the bump grid are release 1.2's; the grade's
+abstract views of both levels hold the same pins at the same places. The top's own chains hold 1,270 or
+1,271 flops each, against 1,236. ``make handoff-grade`` writes both levels under
+``handoff/quadrant_1100/`` and ``handoff/lamprey_1100/`` in release 1.0's form, with the four mode
+constraints written on each level's database and read back alone with the same worst slacks at SS. Read at
+TT and FF beside the modes' own constraints they move port slacks by up to 3.8 ps and the worst hold at FF
+by 0.2 ps on the optimistic side (``make handoff-corners-grade``). What of release 1.3 is signed off is in
+the README.
+
 Known limits
 ------------
 

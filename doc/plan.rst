@@ -624,3 +624,89 @@ its budget started 15 ps earlier, and then times it as specified again. With the
 the repair leaves at the margin keeps 2 ps in a flat reading whose reference is 23 ps earlier. A larger
 allowance costs setup on the same input, whose worst path runs into the window buffer's address. The targets are release 1.1's: setup at SS with OCV and hold at FF in every mode,
 the port budgets, SLVT at most 32%, the four top chains within 10% of each other, and throughput.
+
+Speed grade: 1.1 GHz
+--------------------
+
+Release 1.3 is a faster grade of the compact top. Its function, ports, registers, outline, SRAMs and targets
+are release 1.2's, and its core clock is 0.909 ns (1.1 GHz): ``clk_core`` at the top in every mode whose
+constraints define it, and the partition's ``clk`` in func and bist. ``clk_sensor`` stays at 4 ns,
+``clk_reg`` at 10 ns and the partition's capture and shift clock at 4 ns, and every port budget,
+uncertainty and derate is the specification's. Both levels are laid out anew as ``quadrant_1100`` and
+``lamprey_1100``, whose modules are still ``quadrant`` and ``lamprey``, so that the views drop in. The RTL
+is release 1.2's with a patch of the grade's own, applied to a copy.
+
+Stream output stage
+~~~~~~~~~~~~~~~~~~~
+
+At 1.0 GHz the top's worst path ran from ``m_axis_tready`` through the read-address select into the window
+buffer. With 450 ps of the 909 ps outside the block it would close only with repair on both sides of the
+SRAM's address hold buffers, so the grade registers the ready. The window buffer's read address and read
+enable come from registered state only. Three places hold beats: the output register, which drives
+``m_axis_tdata``, ``m_axis_tlast`` and ``m_axis_tuser`` directly, a skid register, and the beat held on the
+window buffer's read data, which the SRAM keeps until its next read and an assembly write leaves alone. A
+read is issued only when the output and skid registers are not both full, so the held beat is always taken
+into the stage in the cycle whose edge the next read would overwrite, whatever ``m_axis_tready`` does.
+``m_axis_tready`` drives only the stage's load enables and valid flags, and the slot bookkeeping that it
+drove before. Each entry carries its ``tlast``, ``tuser``, first-beat flag and slot, decoded from the read
+address when the read is issued.
+
+The beat timing is release 1.2's: with the stage empty, beat 0 of a window is valid two cycles after its
+slot is full, and with ``m_axis_tready`` high the 64 beats of a window leave in 64 consecutive cycles.
+Every address is read once, where release 1.2 repeated the read in every cycle of a stall.
+
+The stream resets from the core reset synchronizer itself rather than from the top's registered reset, so
+that ``m_axis_tvalid`` falls at the first core edge of a reset. The locked bench asks for that at the second
+edge, and release 1.2's stream, one edge later, fails it at 0.909 ns, where one of the bench's core resets
+falls while a window streams.
+
+Partition
+~~~~~~~~~
+
+The partition keeps its released outline, 103.896 x 108.0 um. Its synthesis at 0.909 ns gave 16,134 cells
+against 15,836 at 1.0 ns, and placement left +58.8 ps of setup at SS, within 5% of the period, so no RTL
+path of the partition changed and no forwarding compare or credit loop moved. The top keeps 300 ps of a
+boundary path in func and bist, as at 1.0 GHz, since its side runs across the strip, and the partition's
+share shrinks from 700 to 609 ps.
+
+Test modes
+~~~~~~~~~~
+
+The phases are counted from ``clk_core``, so with the core clock at 0.909 ns in capture and shift, as the
+grade's limits have it, each phase pulses every 3.636 ns and the phases are 0.909 ns apart. Every margin
+between phases, for setup and for hold, is a whole number of core cycles, so test paths that close there
+also close on a tester's 1.0 ns core clock, which gives the specification's 250 MHz phases 1 ns apart. The
+top's shift power is taken at the faster clock, with each partition at its own 4 ns shift power scaled to
+the 3.636 ns of its phase.
+
+Crossings
+~~~~~~~~~
+
+Every crossing bound of one core period is 0.909 ns. The drop count clear keeps its argument with more
+margin, because the next register access is paced by the 100 MHz port: the cleared count has crossed
+at least 20 ns, 22 of the grade's core cycles, before that access.
+
+Timing
+~~~~~~
+
+At the top's placement with release 1.2's RTL at 0.909 ns the worst setup path came from ``scan_en`` into
+the partition's view, and after routing the ready path into the window buffer's address kept +15.0 ps in
+the layout's own reading. With the output stage, the worst layout path runs from the register file's
+tracker gain into the tracker's movement sum. At the grade's period the layout's scan stitching put a lane
+register at the head of every top chain, and the ``scan_in`` ports' functional budget then overran the
+core-to-sensor crossing bound in flat timing by 16 ps; the grade's top keeps lane and register-port
+registers off chain heads.
+
+The port budgets' reference register differs between the top's own reading and the flat one, as in
+release 1.2, and the ready input's hold has to close from both. The gap is read on the grade's own layout:
+the flat reading's reference in ``u_quadrant1`` is 8.4 ps earlier at FF than the top's, which is under the
+10 ps hold margin, so a ready path repaired to the margin keeps its hold in the flat reading and the grade
+takes no allowance.
+
+Supply
+~~~~~~
+
+The SRAM estimates scale with the clock at the same energy per access: 2.2 mW for a 256x128, 1.32 mW for
+a 256x64 and 0.99 mW for the 128x64 at full activity, and 0.05 mW each in shift. With about 10% more power
+the drops should rise to about 0.25% in the partition and 1.15% at the top, inside the 0.4% and 2.0%
+shares, on release 1.2's grid and bumps.

@@ -115,7 +115,8 @@ top chains                                      4 of 1,228         1,228 to 1,25
 =============================================== ================== ================== ==================
 
 The derivative's top synthesizes to 410 more cells than release 1.1's patched RTL, with the same 4,944
-flops. The cause of the difference was not analyzed. Its burst power is 3.1 mW higher, of which 2.4 mW is the two halves' estimate against 2.0 mW for the 256x128 macro. The drop rose by
+flops. The run record Release 1.3: 1.1 GHz grade, section Cell count of release 1.2, explains them by
+module. Its burst power is 3.1 mW higher, of which 2.4 mW is the two halves' estimate against 2.0 mW for the 256x128 macro. The drop rose by
 0.08 and 0.10 points, less than the plan's estimate of a fifth, and stays well inside the top's 2.0% share.
 The worst setup path runs from ``m_axis_tready`` into the window buffer's address, as in release 1.0. The
 worst hold, +8.4 ps in capture and shift at FF, lies 1.7 ps below the flow's own figure for those modes
