@@ -467,7 +467,7 @@ partition boundary               the top's share of a boundary path stays 300 ps
                                  609 ps
 test clocks                      timed with the phases 3.636 ns long and 0.909 ns apart; a tester that
                                  drives ``clk_core`` at 1.0 ns shifts at 250 MHz with phases 1 ns apart
-power in the burst and in shift  177.0 mW with 1.13% drop (7.88 mV), and the shift figure of the run record
+power in the burst and in shift  177.0 mW with 1.13% drop (7.88 mV), and 51.6 mW with 0.36% in shift
 ``TICK_PERIOD``                  10% higher than at 1.0 GHz for a tick of the same length in ns
 ================================ ===========================================================================
 

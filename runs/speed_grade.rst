@@ -131,6 +131,7 @@ top: setup at SS, hold at FF                    +45.6, +8.39 ps    +30.0, +9.56 
 flat: setup at SS, hold at FF (own check)       +36.8, +9.3 ps     +22.8, +9.8 ps
 top: clock skew and latency, sign-off's         21.1 ps            13.2 ps, 363 ps
 top: power and drop in the burst                160.9 mW, 1.04%    177.0 mW, 1.13%
+top: power and drop in shift                    46.72 mW, 0.37%    51.61 mW, 0.36%
 top chains                                      4 of 1,236         4 of 1,270 to 1,271
 SLVT share of the die                           1.2%               1.8%
 global route edges over adjusted capacity,      4 and 3            5 and 3
