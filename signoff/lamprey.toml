@@ -44,7 +44,7 @@ needs = ["build/quadrant/synth/netlist.v", "build/quadrant/*.odb", "build/quadra
 [[fault]]
 name = "top_scan_heads_crossed"
 build = "python3 tests/faults/swap_scan_heads.py build/lamprey/reports/chains.txt build/lamprey/final.v"
-command = "make scan-shift-sim"
+command = "make scan-shift-sim CHECKS=build/checks/fault"
 says = "FAIL shift top chain 0"
 needs = ["build/quadrant/final.v", "build/lamprey/final.v"]
 release = true
@@ -52,7 +52,7 @@ release = true
 [[fault]]
 name = "top_memory_test_fail_flag_tied_low"
 build = "python3 tests/faults/bist_fail_tied_low.py build/lamprey/final.v"
-command = "make bist-netlist-sim"
+command = "make bist-netlist-sim CHECKS=build/checks/fault"
 says = "FAIL stuck bit"
 needs = ["build/quadrant/final.v", "build/lamprey/final.v"]
 release = true
@@ -60,7 +60,7 @@ release = true
 [[fault]]
 name = "lane_hold_buffers_lost"
 build = "python3 tests/faults/hold_buffers_lost.py build/lamprey 'lane1_data\\[\\d+\\]'"
-command = "make flat-timing"
+command = "make flat-timing CHECKS=build/checks/fault"
 says = "FAIL flat hold func FF"
 needs = ["build/quadrant/final.v", "build/lamprey/final.v", "build/quadrant/final_*.spef", "build/lamprey/final_*.spef"]
 release = true
@@ -68,7 +68,7 @@ release = true
 [[fault]]
 name = "channel_widened"
 build = "python3 tests/faults/widen_channel.py build/lamprey/final.def 1"
-command = "make level-figures"
+command = "make level-figures CHECKS=build/checks/fault"
 says = "FAIL channel north"
 needs = ["build/quadrant/final.v", "build/lamprey/final.v", "build/quadrant/final.def", "build/lamprey/final.def", "build/quadrant/final_*.spef", "build/lamprey/final_*.spef"]
 release = true

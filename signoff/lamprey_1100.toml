@@ -69,7 +69,7 @@ needs = ["build/quadrant_1100/views/*", "build/lamprey_1100/placed.*"]
 [[fault]]
 name = "grade_scan_heads_crossed"
 build = "python3 tests/faults/swap_scan_heads.py build/lamprey_1100/reports/chains.txt build/lamprey_1100/final.v"
-command = "make scan-shift-sim TOP_DIR=build/lamprey_1100 PARTITION_DIR=build/quadrant_1100 TOP_LEVEL=lamprey_1100 PARTITION_LEVEL=quadrant_1100 CORE_PERIOD_NS=0.909"
+command = "make scan-shift-sim TOP_DIR=build/lamprey_1100 PARTITION_DIR=build/quadrant_1100 TOP_LEVEL=lamprey_1100 PARTITION_LEVEL=quadrant_1100 CORE_PERIOD_NS=0.909 CHECKS=build/checks/fault"
 says = "FAIL shift top chain 0"
 needs = ["build/quadrant_1100/final.v", "build/lamprey_1100/final.v", "build/lamprey_1100/reports/chains.txt"]
 release = true
@@ -77,7 +77,7 @@ release = true
 [[fault]]
 name = "grade_memory_test_fail_flag_tied_low"
 build = "python3 tests/faults/bist_fail_tied_low.py build/lamprey_1100/final.v"
-command = "make bist-netlist-sim TOP_DIR=build/lamprey_1100 PARTITION_DIR=build/quadrant_1100 TOP_LEVEL=lamprey_1100 PARTITION_LEVEL=quadrant_1100 CORE_PERIOD_NS=0.909 TOP_SRAMS=5"
+command = "make bist-netlist-sim TOP_DIR=build/lamprey_1100 PARTITION_DIR=build/quadrant_1100 TOP_LEVEL=lamprey_1100 PARTITION_LEVEL=quadrant_1100 CORE_PERIOD_NS=0.909 TOP_SRAMS=5 CHECKS=build/checks/fault"
 says = "FAIL stuck bit"
 needs = ["build/quadrant_1100/final.v", "build/lamprey_1100/final.v"]
 release = true
@@ -85,7 +85,7 @@ release = true
 [[fault]]
 name = "grade_lane_hold_buffers_lost"
 build = "python3 tests/faults/hold_buffers_lost.py build/lamprey_1100 'lane1_data\\[\\d+\\]'"
-command = "make flat-timing TOP_DIR=build/lamprey_1100 PARTITION_DIR=build/quadrant_1100 TOP_LEVEL=lamprey_1100 PARTITION_LEVEL=quadrant_1100 CORE_PERIOD_NS=0.909"
+command = "make flat-timing TOP_DIR=build/lamprey_1100 PARTITION_DIR=build/quadrant_1100 TOP_LEVEL=lamprey_1100 PARTITION_LEVEL=quadrant_1100 CORE_PERIOD_NS=0.909 CHECKS=build/checks/fault"
 says = "FAIL flat hold func FF"
 needs = ["build/quadrant_1100/final.v", "build/lamprey_1100/final.v", "build/quadrant_1100/final_*.spef", "build/lamprey_1100/final_*.spef"]
 release = true
@@ -93,7 +93,7 @@ release = true
 [[fault]]
 name = "grade_channel_widened"
 build = "python3 tests/faults/widen_channel.py build/lamprey_1100/final.def 1"
-command = "make level-figures TOP_DIR=build/lamprey_1100 PARTITION_DIR=build/quadrant_1100 TOP_LEVEL=lamprey_1100 PARTITION_LEVEL=quadrant_1100 CORE_PERIOD_NS=0.909"
+command = "make level-figures TOP_DIR=build/lamprey_1100 PARTITION_DIR=build/quadrant_1100 TOP_LEVEL=lamprey_1100 PARTITION_LEVEL=quadrant_1100 CORE_PERIOD_NS=0.909 CHECKS=build/checks/fault"
 says = "FAIL channel north"
 needs = ["build/quadrant_1100/final.v", "build/lamprey_1100/final.v", "build/quadrant_1100/final.def", "build/lamprey_1100/final.def", "build/quadrant_1100/final_*.spef", "build/lamprey_1100/final_*.spef"]
 release = true

@@ -54,7 +54,7 @@ needs = ["build/quadrant/views/*", "build/lamprey_compact/placed.*"]
 [[fault]]
 name = "compact_scan_heads_crossed"
 build = "python3 tests/faults/swap_scan_heads.py build/lamprey_compact/reports/chains.txt build/lamprey_compact/final.v"
-command = "make scan-shift-sim TOP_DIR=build/lamprey_compact"
+command = "make scan-shift-sim TOP_DIR=build/lamprey_compact CHECKS=build/checks/fault"
 says = "FAIL shift top chain 0"
 needs = ["build/quadrant/final.v", "build/lamprey_compact/final.v", "build/lamprey_compact/reports/chains.txt"]
 release = true
@@ -62,7 +62,7 @@ release = true
 [[fault]]
 name = "compact_memory_test_fail_flag_tied_low"
 build = "python3 tests/faults/bist_fail_tied_low.py build/lamprey_compact/final.v"
-command = "make bist-netlist-sim TOP_DIR=build/lamprey_compact"
+command = "make bist-netlist-sim TOP_DIR=build/lamprey_compact CHECKS=build/checks/fault"
 says = "FAIL stuck bit"
 needs = ["build/quadrant/final.v", "build/lamprey_compact/final.v"]
 release = true
@@ -70,7 +70,7 @@ release = true
 [[fault]]
 name = "compact_lane_hold_buffers_lost"
 build = "python3 tests/faults/hold_buffers_lost.py build/lamprey_compact 'lane1_data\\[\\d+\\]'"
-command = "make flat-timing TOP_DIR=build/lamprey_compact"
+command = "make flat-timing TOP_DIR=build/lamprey_compact CHECKS=build/checks/fault"
 says = "FAIL flat hold func FF"
 needs = ["build/quadrant/final.v", "build/lamprey_compact/final.v", "build/quadrant/final_*.spef", "build/lamprey_compact/final_*.spef"]
 release = true
@@ -78,7 +78,7 @@ release = true
 [[fault]]
 name = "compact_channel_widened"
 build = "python3 tests/faults/widen_channel.py build/lamprey_compact/final.def 1"
-command = "make level-figures TOP_DIR=build/lamprey_compact"
+command = "make level-figures TOP_DIR=build/lamprey_compact CHECKS=build/checks/fault"
 says = "FAIL channel north"
 needs = ["build/quadrant/final.v", "build/lamprey_compact/final.v", "build/quadrant/final.def", "build/lamprey_compact/final.def", "build/quadrant/final_*.spef", "build/lamprey_compact/final_*.spef"]
 release = true

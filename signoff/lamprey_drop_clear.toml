@@ -145,7 +145,7 @@ needs = ["build/lamprey/final.*", "build/lamprey_drop_clear/rtl/*", "build/lampr
 [[fault]]
 name = "eco_scan_heads_crossed"
 build = "python3 tests/faults/swap_scan_heads.py build/lamprey_drop_clear/reports/chains.txt build/lamprey_drop_clear/final.v"
-command = "make scan-shift-sim TOP_DIR=build/lamprey_drop_clear"
+command = "make scan-shift-sim TOP_DIR=build/lamprey_drop_clear CHECKS=build/checks/fault"
 says = "FAIL shift top chain 0"
 needs = ["build/quadrant/final.v", "build/lamprey_drop_clear/final.v", "build/lamprey_drop_clear/reports/chains.txt"]
 release = true
@@ -153,7 +153,7 @@ release = true
 [[fault]]
 name = "eco_memory_test_fail_flag_tied_low"
 build = "python3 tests/faults/bist_fail_tied_low.py build/lamprey_drop_clear/final.v"
-command = "make bist-netlist-sim TOP_DIR=build/lamprey_drop_clear"
+command = "make bist-netlist-sim TOP_DIR=build/lamprey_drop_clear CHECKS=build/checks/fault"
 says = "FAIL stuck bit"
 needs = ["build/quadrant/final.v", "build/lamprey_drop_clear/final.v"]
 release = true
@@ -161,7 +161,7 @@ release = true
 [[fault]]
 name = "eco_lane_hold_buffers_lost"
 build = "python3 tests/faults/hold_buffers_lost.py build/lamprey_drop_clear 'lane1_data\\[\\d+\\]'"
-command = "make flat-timing TOP_DIR=build/lamprey_drop_clear"
+command = "make flat-timing TOP_DIR=build/lamprey_drop_clear CHECKS=build/checks/fault"
 says = "FAIL flat hold func FF"
 needs = ["build/quadrant/final.v", "build/lamprey_drop_clear/final.v", "build/quadrant/final_*.spef", "build/lamprey_drop_clear/final_*.spef"]
 release = true
@@ -169,7 +169,7 @@ release = true
 [[fault]]
 name = "eco_channel_widened"
 build = "python3 tests/faults/widen_channel.py build/lamprey_drop_clear/final.def 1"
-command = "make level-figures TOP_DIR=build/lamprey_drop_clear"
+command = "make level-figures TOP_DIR=build/lamprey_drop_clear CHECKS=build/checks/fault"
 says = "FAIL channel north"
 needs = ["build/quadrant/final.v", "build/lamprey_drop_clear/final.v", "build/quadrant/final.def", "build/lamprey_drop_clear/final.def", "build/quadrant/final_*.spef", "build/lamprey_drop_clear/final_*.spef"]
 release = true

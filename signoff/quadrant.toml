@@ -89,7 +89,7 @@ needs = ["build/quadrant/synth/netlist.v", "build/quadrant/floorplan.*", "build/
 [[fault]]
 name = "scan_heads_crossed_in_netlist"
 build = "python3 tests/faults/swap_scan_heads.py build/quadrant/reports/chains.txt build/quadrant/final.v"
-command = "make scan-shift-sim"
+command = "make scan-shift-sim CHECKS=build/checks/fault"
 says = "FAIL shift quadrant chain 0"
 needs = ["build/quadrant/final.v", "build/lamprey/final.v"]
 release = true
@@ -97,7 +97,7 @@ release = true
 [[fault]]
 name = "memory_test_fail_flag_tied_low"
 build = "python3 tests/faults/bist_fail_tied_low.py build/quadrant/final.v"
-command = "make bist-netlist-sim"
+command = "make bist-netlist-sim CHECKS=build/checks/fault"
 says = "FAIL stuck bit"
 needs = ["build/quadrant/final.v", "build/lamprey/final.v"]
 release = true
@@ -105,7 +105,7 @@ release = true
 [[fault]]
 name = "gates_on_slvt"
 build = "python3 tests/faults/slvt_logic.py build/quadrant/final.def"
-command = "make level-figures"
+command = "make level-figures CHECKS=build/checks/fault"
 says = "FAIL slvt share quadrant"
 needs = ["build/quadrant/final.v", "build/lamprey/final.v", "build/quadrant/final.def", "build/lamprey/final.def", "build/quadrant/final_*.spef", "build/lamprey/final_*.spef"]
 release = true

@@ -92,7 +92,7 @@ needs = ["build/quadrant_1100/synth/netlist.v", "build/quadrant_1100/placed.*", 
 [[fault]]
 name = "grade_scan_heads_crossed_in_netlist"
 build = "python3 tests/faults/swap_scan_heads.py build/quadrant_1100/reports/chains.txt build/quadrant_1100/final.v"
-command = "make scan-shift-sim TOP_DIR=build/lamprey_1100 PARTITION_DIR=build/quadrant_1100 TOP_LEVEL=lamprey_1100 PARTITION_LEVEL=quadrant_1100 CORE_PERIOD_NS=0.909"
+command = "make scan-shift-sim TOP_DIR=build/lamprey_1100 PARTITION_DIR=build/quadrant_1100 TOP_LEVEL=lamprey_1100 PARTITION_LEVEL=quadrant_1100 CORE_PERIOD_NS=0.909 CHECKS=build/checks/fault"
 says = "FAIL shift quadrant chain 0"
 needs = ["build/quadrant_1100/final.v", "build/lamprey_1100/final.v", "build/lamprey_1100/reports/chains.txt"]
 release = true
@@ -100,7 +100,7 @@ release = true
 [[fault]]
 name = "grade_memory_test_fail_flag_tied_low"
 build = "python3 tests/faults/bist_fail_tied_low.py build/quadrant_1100/final.v"
-command = "make bist-netlist-sim TOP_DIR=build/lamprey_1100 PARTITION_DIR=build/quadrant_1100 TOP_LEVEL=lamprey_1100 PARTITION_LEVEL=quadrant_1100 CORE_PERIOD_NS=0.909 TOP_SRAMS=5"
+command = "make bist-netlist-sim TOP_DIR=build/lamprey_1100 PARTITION_DIR=build/quadrant_1100 TOP_LEVEL=lamprey_1100 PARTITION_LEVEL=quadrant_1100 CORE_PERIOD_NS=0.909 TOP_SRAMS=5 CHECKS=build/checks/fault"
 says = "FAIL stuck bit"
 needs = ["build/quadrant_1100/final.v", "build/lamprey_1100/final.v"]
 release = true
@@ -108,7 +108,7 @@ release = true
 [[fault]]
 name = "grade_gates_on_slvt"
 build = "python3 tests/faults/slvt_logic.py build/quadrant_1100/final.def"
-command = "make level-figures TOP_DIR=build/lamprey_1100 PARTITION_DIR=build/quadrant_1100 TOP_LEVEL=lamprey_1100 PARTITION_LEVEL=quadrant_1100 CORE_PERIOD_NS=0.909"
+command = "make level-figures TOP_DIR=build/lamprey_1100 PARTITION_DIR=build/quadrant_1100 TOP_LEVEL=lamprey_1100 PARTITION_LEVEL=quadrant_1100 CORE_PERIOD_NS=0.909 CHECKS=build/checks/fault"
 says = "FAIL slvt share quadrant"
 needs = ["build/quadrant_1100/final.v", "build/lamprey_1100/final.v", "build/quadrant_1100/final.def", "build/lamprey_1100/final.def", "build/quadrant_1100/final_*.spef", "build/lamprey_1100/final_*.spef"]
 release = true
