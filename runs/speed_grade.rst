@@ -217,4 +217,10 @@ What failed or went unchecked
   release 1.2's survivors stood, for the reasons in the run record Closure of both levels. Survivor 4,
   the write buffer's drained data inverted when entry 0 is valid, is new in this draw and was not
   analyzed. The partition's mutants caught 30 of 30 and 19 of 20, with survivor 95 as in release 1.2.
-- The extra DRC draws and the faults that need a full layout are in the run record Release 1.3.
+- DRC covers sampled windows: 36 of the partition's 121 and 124 of the top's 616 in a whole run. Four
+  more draws of each size on the final layouts (``signoff run signoff/quadrant_1100.toml --only drc
+  --seed N`` and the same for ``lamprey_1100``, N = 2 to 5) were clean. Which windows the draws share is
+  not known.
+- The seven own-check faults that sign-off plants only at a release were each planted by hand in a copy of
+  the build before the release run, and each own check failed with the line its fault expects. The
+  release run then planted them itself (the run record Release 1.3).
