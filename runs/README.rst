@@ -21,7 +21,8 @@ copy. Run 13 is the release 1.1 run from a fresh clone of aea6ba8. Run 14 is the
 with the flow's own slacks. Run 15 is the derivative's whole sign-off on its final outline, which recorded its figures and failed one
 fault's command. Run 16 is the release 1.2 run from a fresh clone of 3704645. Run 17 is the 1.1 GHz
 grade's first layouts of ``quadrant_1100`` (q-1100) and ``lamprey_1100`` (l-1100) at 0.909 ns with release 1.2's RTL, with the flow's own slacks, and run 18 the grade's
-whole sign-off of both levels with the grade's RTL patch, which recorded their figures. Run 4's slacks come from the flow's own report, which put the top's setup 11 ps and
+whole sign-off of both levels with the grade's RTL patch, which recorded their figures. Run 19 is the
+release 1.3 run from a fresh clone of 18c48bb. Run 4's slacks come from the flow's own report, which put the top's setup 11 ps and
 its hold 2 ps below sign-off's.
 
 === ========== ======== ================ ======== ======== ====== ======== ===== ============ ======================================
@@ -63,4 +64,10 @@ run level      commit   stage reached    WNS (ps) TNS (ps) hold   overflow DRC  
 17  l-1100     30ebd84  route, GDS       \+15     0        \+11            0                  Release 1.3: 1.1 GHz grade
 18  q-1100     bccb717  whole sign-off   \+70     0        \+10   58       0     2,790        Release 1.3: 1.1 GHz grade
 18  l-1100     bccb717  whole sign-off   \+30     0        \+9.6  5        0     3,459        Release 1.3: 1.1 GHz grade
+19  quadrant   18c48bb  release          \+93     0        \+10   0        0     2,749        Release 1.3
+19  lamprey    18c48bb  release          \+47     0        \+9.3  0        0     3,318        Release 1.3
+19  lamprey    18c48bb  ECO release      \+65     0        \+9.5  0        0     3,346        Release 1.3
+19  compact    18c48bb  release          \+46     0        \+8.4  4        0     3,392        Release 1.3
+19  q-1100     18c48bb  release          \+70     0        \+10   58       0     2,790        Release 1.3
+19  l-1100     18c48bb  release          \+30     0        \+9.6  5        0     3,459        Release 1.3
 === ========== ======== ================ ======== ======== ====== ======== ===== ============ ======================================
