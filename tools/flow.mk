@@ -27,10 +27,11 @@ synth_libs = $(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib) $(wildcard 
 
 # a stage runs again only when the content of its inputs or settings changes,
 # since its stamp holds their digest and is rewritten only when that differs
+# The digest goes to a file of the shell's own, so that makes running side by side never share one.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ echo '$(subst ',,$(strip $(2)))'; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { echo '$(subst ',,$(strip $(2)))'; sha256sum $(1); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # each stage logs to logs/STAGE.log and shows its end on failure
@@ -167,21 +168,24 @@ $$(BUILD)/$(1)/views/$(1).lef $$(BUILD)/$(1)/views/$(1)_slow.lib &: $$(BUILD)/$(
 endef
 $(foreach level,quadrant lamprey,$(eval $(call views_rules,$(level))))
 
-# equivalence of the stitched and placed partition with the rtl, shift held off
+# equivalence of a stitched and placed partition level with its rtl, shift held off
 EQ := $(BUILD)/quadrant/eqcheck
-eq_libs = $(CELL_LIBS) $(call slow_libs,quadrant)
+eq_libs = $(CELL_LIBS) $(call slow_libs,$(1))
 
-$(BUILD)/quadrant/eqcheck.stamp: $(BUILD)/quadrant/placed.odb FORCE
-	$(call stamp,$(BUILD)/quadrant/placed.v tools/eqcheck/job.yaml $(quadrant_RTL) $(eq_libs),$(SYNTH) $(EQCHECK))
+define equivalence_rules
+$(BUILD)/$(1)/eqcheck.stamp: $(BUILD)/$(1)/placed.odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/placed.v tools/eqcheck/job.yaml $$($(1)_RTL) $$(call eq_libs,$(1)),$(SYNTH) $(EQCHECK))
 
-$(EQ)/pass.txt: $(BUILD)/quadrant/eqcheck.stamp
-	@rm -rf $(EQ) && mkdir -p $(EQ)
-	$(call run,quadrant,reference,$(SYNTH) ref --top quadrant --threads $(THREADS) --remove-port scan_out \
-	  $(foreach lib,$(eq_libs),--lib $(lib)) -o $(EQ)/reference.v $(quadrant_RTL))
-	@perl -0pe 's/,(\s*)scan_out(\s*\))/$$2/; s/([(,]\s*)scan_out\s*,\s*/$$1/; s/\boutput(\s*\[[^]]*\])?\s+scan_out;/wire$$1 scan_out;/' \
-	  $(BUILD)/quadrant/placed.v > $(EQ)/placed.v
-	@sed -e 's|@LIBS@|$(foreach lib,$(eq_libs),$(lib),)|; s|,]|]|' tools/eqcheck/job.yaml > $(EQ)/job.yaml
-	@cp -r $(BUILD)/quadrant/synth/stages $(EQ)/stages
-	$(call run,quadrant,eqcheck,cd "$$(realpath $(BUILD)/quadrant)" && $(EQCHECK) --config eqcheck/job.yaml)
-	@grep "Verdict: EQUIVALENT" $(BUILD)/quadrant/logs/eqcheck.log > $@
-	@cat $@
+$(BUILD)/$(1)/eqcheck/pass.txt: $(BUILD)/$(1)/eqcheck.stamp
+	@rm -rf $(BUILD)/$(1)/eqcheck && mkdir -p $(BUILD)/$(1)/eqcheck
+	$$(call run,$(1),reference,$(SYNTH) ref --top quadrant --threads $(THREADS) --remove-port scan_out \
+	  $$(foreach lib,$$(call eq_libs,$(1)),--lib $$(lib)) -o $(BUILD)/$(1)/eqcheck/reference.v $$($(1)_RTL))
+	@perl -0pe 's/,(\s*)scan_out(\s*\))/$$$$2/; s/([(,]\s*)scan_out\s*,\s*/$$$$1/; s/\boutput(\s*\[[^]]*\])?\s+scan_out;/wire$$$$1 scan_out;/' \
+	  $(BUILD)/$(1)/placed.v > $(BUILD)/$(1)/eqcheck/placed.v
+	@sed -e 's|@LIBS@|$$(foreach lib,$$(call eq_libs,$(1)),$$(lib),)|; s|,]|]|' tools/eqcheck/job.yaml > $(BUILD)/$(1)/eqcheck/job.yaml
+	@cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/eqcheck/stages
+	$$(call run,$(1),eqcheck,cd "$$$$(realpath $(BUILD)/$(1))" && $(EQCHECK) --config eqcheck/job.yaml)
+	@grep "Verdict: EQUIVALENT" $(BUILD)/$(1)/logs/eqcheck.log > $$@
+	@cat $$@
+endef
+$(eval $(call equivalence_rules,quadrant))

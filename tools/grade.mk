@@ -43,7 +43,7 @@ $(quadrant_1100_RTL): $(GRADE_RTL_DIR)/rtl/files.f ;
 
 # synthesis of each level from the copy, under its module's name, again only when its own files change
 define grade_synth_rules
-$(BUILD)/$(1)/synth.stamp: $(GRADE_RTL_DIR)/rtl/files.f $$($(1)_VIEWS) FORCE
+$(BUILD)/$(1)/synth.stamp: $(if $(5),$(5),$(GRADE_RTL_DIR))/rtl/files.f $$($(1)_VIEWS) FORCE
 	$$(call stamp,$(4) tools/synth.tcl $$($(1)_SDC) $$($(1)_FLOW) $(CELL_LIBS) $$(call synth_libs,$(1)), \
 	  $(SYNTH) $$($(1)_BLACKBOXES) $(DONT_USE) $(THREADS))
 
@@ -56,7 +56,10 @@ endef
 $(eval $(call grade_synth_rules,quadrant_1100,quadrant,$(quadrant_1100_RTL),$(quadrant_1100_RTL)))
 $(eval $(call grade_synth_rules,lamprey_1100,lamprey,$$$$(cat $(GRADE_RTL_DIR)/rtl/files.f),$(GRADE_RTL_DIR)/rtl.stamp))
 
-# gds and views of each level under its module's name, the views one session a corner
+# gds and views of each level under its module's name, the views one session a corner; a partition's
+# come from its placed database until the final one exists, which is what ci has
+grade_view_source = $(if $(filter quadrant,$(2)),$(if $(wildcard $(BUILD)/$(1)/final.odb),final,placed),final)
+
 define grade_view_rules
 $(BUILD)/$(1)/gds.stamp: $(BUILD)/$(1)/final.odb FORCE
 	$$(call stamp,$(BUILD)/$(1)/final.def scripts/write_gds.py $$(call macro_lefs,$(1)) $$($(1)_GDS),$$(EMPTY_LAYOUTS))
@@ -66,16 +69,17 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.stamp $$($(1)_GDS)
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $$(call macro_lefs,$(1)),--lef $$(lef)) \
 	  $$(foreach gds,$$($(1)_GDS),--gds $$(gds)) $$(foreach name,$$(EMPTY_LAYOUTS),--allow-empty '$$(name)') --output $$@)
 
-$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb FORCE
-	$$(call stamp,$(BUILD)/$(1)/final.def $$(call flow_scripts,$(1),views) $$($(1)_SDC),$$(call pnr_env,$(1)))
+$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/$$(call grade_view_source,$(1),$(2)).odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/$$(call grade_view_source,$(1),$(2)).def $$(call flow_scripts,$(1),views) $$($(1)_SDC),$$(call pnr_env,$(1)) $$(filter placed,$$(call grade_view_source,$(1),$(2))))
 
 $(BUILD)/$(1)/views/$(2).lef $(BUILD)/$(1)/views/$(2)_slow.lib &: $(BUILD)/$(1)/views.stamp
-	$$(call run,$(1),views_slow,VIEW_SOURCE=final CORNER=SS $$(call pnr,$(1),views))
-	$$(call run,$(1),views_typical,VIEW_SOURCE=final CORNER=TT $$(call pnr,$(1),views))
-	$$(call run,$(1),views_fast,VIEW_SOURCE=final CORNER=FF $$(call pnr,$(1),views))
+	$$(call run,$(1),views_slow,VIEW_SOURCE=$$(call grade_view_source,$(1),$(2)) CORNER=SS $$(call pnr,$(1),views))
+	$$(call run,$(1),views_typical,VIEW_SOURCE=$$(call grade_view_source,$(1),$(2)) CORNER=TT $$(call pnr,$(1),views))
+	$$(call run,$(1),views_fast,VIEW_SOURCE=$$(call grade_view_source,$(1),$(2)) CORNER=FF $$(call pnr,$(1),views))
 endef
 $(eval $(call grade_view_rules,quadrant_1100,quadrant))
 $(eval $(call grade_view_rules,lamprey_1100,lamprey))
+$(eval $(call equivalence_rules,quadrant_1100))
 
 $(BUILD)/lamprey_1100/bumps_VDD.vsrc: $(BUILD)/lamprey_1100/floorplan.odb scripts/bump_sources.py
 	$(KLAYOUT_PYTHON) scripts/bump_sources.py --def $(BUILD)/lamprey_1100/floorplan.def --vsrc $(BUILD)/lamprey_1100/bumps --volts 0.63
