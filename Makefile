@@ -344,7 +344,7 @@ TOP_LEVEL = lamprey
 PARTITION_LEVEL = quadrant
 CORE_PERIOD_NS = 1.0
 CHECK_JOBS := 4
-OWN_CHECKS := scan-shift-sim bist-netlist-sim flat-timing level-figures
+OWN_CHECKS := scan-shift-sim bist-netlist-sim flat-timing level-figures rate-check
 SRAM_LIBS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(LIB_DIR)/$(macro).lib)
 
 .PHONY: own-checks $(OWN_CHECKS)
@@ -374,6 +374,47 @@ level-figures: $(BUILD)/macros/fakeregfile_128x64.lef
 	  --lamprey-libs '$(call macro_libs,$(TOP_LEVEL))' --tech-lef $(TECH_LEF) --cell-lefs '$(CELL_LEFS)' \
 	  --quadrant-lefs '$(call macro_lefs,$(PARTITION_LEVEL))' --lamprey-lefs '$(call macro_lefs,$(TOP_LEVEL))' \
 	  --jobs $(CHECK_JOBS)
+
+# benches of the spare levels' own on a release's rtl, read from its design file: the top's events a kcycle into
+# one quadrant with the banks rotating, which is also each top's rate check, a register read over a core
+# reset and lane words at a core reset, and the pooled map across the epoch wrap at the partition
+RATE_DESIGN = $(XCHECK_DESIGN)
+DEFECTS_DESIGN = designs/$(SPARE_TOP).json
+DEFECTS_PARTITION_DESIGN = designs/$(SPARE_PARTITION).json
+DEFECTS_RUNS := rate read_reset lane_reset
+design_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+top_bench = timeout 300 $(SIM) $(SIM_FLAGS) $(SIM_LIBRARY_FLAGS) --top lamprey_defects_tb $(sort $(wildcard models/*.sv)) \
+  $(call design_files,$(1)) spare/tb/lamprey_defects_tb.sv
+
+.PHONY: rate-check defects-bench
+rate-check:
+	@mkdir -p $(CHECKS)/rate_check
+	@log=$(CHECKS)/rate_check/rate.log; $(call top_bench,$(RATE_DESIGN)) +test=rate > $$log 2>&1; \
+	grep -m 1 '^RATE ' $$log | sed 's/^RATE /FIGURE rate $(notdir $(basename $(RATE_DESIGN))): /' \
+	  || echo "FAIL rate $(RATE_DESIGN): no figure in $$log"; \
+	if grep -qx 'BENCH PASS' $$log; then echo "PASS rate $(RATE_DESIGN)"; \
+	else echo "FAIL rate $(RATE_DESIGN) ($$log)"; grep -m 3 MISMATCH $$log | sed 's/^/  /'; false; fi
+
+defects-bench:
+	@mkdir -p $(CHECKS)/defects_bench
+	@failed=0; \
+	for run in $(DEFECTS_RUNS); do \
+	  log=$(CHECKS)/defects_bench/$$run.log; \
+	  if $(call top_bench,$(DEFECTS_DESIGN)) +test=$$run > $$log 2>&1 && grep -qx 'BENCH PASS' $$log; then \
+	    echo "PASS defects $$run"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL defects $$run ($$log)"; grep -m 3 -E 'MISMATCH|FAIL|rror' $$log | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	log=$(CHECKS)/defects_bench/wrap.log; \
+	if timeout 300 $(SIM) $(SIM_FLAGS) --top quadrant_wrap_tb $(sort $(wildcard models/*.sv)) \
+	  $(call design_files,$(DEFECTS_PARTITION_DESIGN)) \
+	  spare/tb/quadrant_wrap_tb.sv +test=wrap > $$log 2>&1 && grep -qx 'BENCH PASS' $$log; then \
+	  echo "PASS defects wrap"; \
+	else \
+	  failed=$$((failed + 1)); echo "FAIL defects wrap ($$log)"; grep -m 3 -E 'MISMATCH|FAIL|rror' $$log | sed 's/^/  /'; \
+	fi; \
+	[ $$failed -eq 0 ]
 
 # spare groups of both levels against the stitch stage's lists, and the hand-off lists of the spare cells
 .PHONY: spare-check
@@ -425,12 +466,12 @@ own-checks-grade: grade-rtl
 
 # and on both spare levels, with the write buffer bench, the spare groups and the coupling screen of each level
 .PHONY: own-checks-spare coupling-screen-spare
-own-checks-spare: grade-rtl
-	@$(MAKE) --no-print-directory own-checks \
-	  OWN_CHECKS='$(OWN_CHECKS) xcheck stream-bench write-buffer-bench spare-check coupling-screen-spare' \
+own-checks-spare: spare-rtl
+	@$(MAKE) --no-print-directory own-checks BENCH_RTL_DIR=$(SPARE_RTL_DIR) \
+	  OWN_CHECKS='$(OWN_CHECKS) xcheck stream-bench write-buffer-bench defects-bench spare-check coupling-screen-spare' \
 	  CHECKS=$(CHECKS)/spare TOP_DIR=$(BUILD)/$(SPARE_TOP) PARTITION_DIR=$(BUILD)/$(SPARE_PARTITION) \
 	  TOP_LEVEL=$(SPARE_TOP) PARTITION_LEVEL=$(SPARE_PARTITION) CORE_PERIOD_NS=0.909 TOP_SRAMS=5 \
-	  XCHECK_DESIGN=designs/$(GRADE_TOP).json XCHECK_DIR=$(CHECKS)/spare/xcheck
+	  XCHECK_DESIGN=designs/$(SPARE_TOP).json XCHECK_DIR=$(CHECKS)/spare/xcheck
 
 coupling-screen-spare:
 	@$(MAKE) --no-print-directory coupling-screen COUPLING_LEVEL=$(SPARE_PARTITION)
@@ -462,6 +503,9 @@ coupling-screen:
 	  --out $(CHECKS)/coupling/$(COUPLING_LEVEL) --libs '$(CELL_LIBS)' \
 	  --macro-libs '$(call macro_libs,$(COUPLING_LEVEL))' --jobs $(CHECK_JOBS)
 
+# the grade's own benches run on an rtl copy, the grade's unless told
+BENCH_RTL_DIR ?= $(GRADE_RTL_DIR)
+
 # the grade's stream bench on its rtl copy's stream module, each run on its own; a run that fails or hangs
 # fails the target
 STREAM_BENCH_DIR = $(CHECKS)/stream_bench
@@ -475,7 +519,7 @@ stream-bench:
 	for run in $(STREAM_RUNS); do \
 	  name=$${run%%+*}; options=$$(echo "+test=$$run" | sed 's/+\([a-z_]*=\)/ +\1/g; s/^+test= /+test=/'); \
 	  log=$(STREAM_BENCH_DIR)/$$(echo $$run | tr '+=' '__').log; \
-	  if timeout 120 $(SIM) $(SIM_FLAGS) --top stream_tb grade/tb/stream_tb.sv $(GRADE_RTL_DIR)/rtl/top/axis_stream.sv \
+	  if timeout 120 $(SIM) $(SIM_FLAGS) --top stream_tb grade/tb/stream_tb.sv $(BENCH_RTL_DIR)/rtl/top/axis_stream.sv \
 	    $$options > $$log 2>&1 && grep -qx "BENCH PASS" $$log; then \
 	    echo "PASS stream $$run"; \
 	  else \
@@ -487,8 +531,8 @@ stream-bench:
 # the grade's write buffer bench on its rtl copy's time-surface bank, in the same way
 WRITE_BUFFER_BENCH_DIR = $(CHECKS)/write_buffer_bench
 WRITE_BUFFER_RUNS := posts random+seed=1 random+seed=2 scrub
-WRITE_BUFFER_FILES = grade/tb/write_buffer_tb.sv $(addprefix $(GRADE_RTL_DIR)/rtl/quadrant/,bank.sv bank_arbiter.sv \
-  write_buffer.sv scrub.sv) $(GRADE_RTL_DIR)/rtl/common/sram_256x128.sv models/fakeram_256x128.sv
+WRITE_BUFFER_FILES = grade/tb/write_buffer_tb.sv $(addprefix $(BENCH_RTL_DIR)/rtl/quadrant/,bank.sv bank_arbiter.sv \
+  write_buffer.sv scrub.sv) $(BENCH_RTL_DIR)/rtl/common/sram_256x128.sv models/fakeram_256x128.sv
 
 .PHONY: write-buffer-bench
 write-buffer-bench:

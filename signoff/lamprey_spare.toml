@@ -1,13 +1,13 @@
 # the spare top keeps the grade's outline and grid, which are release 1.2's, so the bumps' feed points are release 1.2's
 include = ["signoff/lamprey_spare.limits.toml", "signoff/lamprey_common.toml", "signoff/lamprey_compact_bumps.toml", "signoff/lamprey_spare_$workload.toml"]
 name = "lamprey-spare"
-design = "designs/lamprey_1100.json"
+design = "designs/lamprey_spare.json"
 
 [vars]
 build = "build"
 # the partition's level and the constraints' folder
 partition = "quadrant_spare"
-constraints = "lamprey_1100"
+constraints = "lamprey_spare"
 # power workload: func, or shift for the second power configuration
 workload = "func"
 
@@ -36,25 +36,38 @@ top = "stream_tb"
 files = ["grade/tb/stream_tb.sv"]
 plusargs = ["+test=ready_high +first_beat_cycles=3", "+test=ready_low_first_beat", "+test=ready_toggle", "+test=ready_random +seed=1", "+test=ready_random +seed=2", "+test=core_reset"]
 
-# the project's own checks on the spare layouts and the grade's rtl copy, each seen to fail on damage that a
-# regression could cause
-# the grade's stream module exists only in the rtl copy, so these patch the copy
+# the spare levels' mends at the top's ports: one quadrant's events a kcycle with the banks rotating, a
+# register read over a core reset and lane words at a core reset
+[[extra_bench]]
+top = "lamprey_defects_tb"
+files = ["spare/tb/lamprey_defects_tb.sv"]
+plusargs = ["+test=rate", "+test=read_reset", "+test=lane_reset"]
+
+# the project's own checks on the spare layouts and the spare levels' rtl copy, each seen to fail on damage
+# that a regression could cause
+# the grade's stream module exists only in the rtl copies, so these patch the spare levels' copy
 [[fault]]
 name = "spare_stream_valid_without_reset"
-build = "make --no-print-directory grade-rtl && patch -d build/grade -p1 --batch < tests/faults/grade_stream_valid_reset.patch"
-command = "make xcheck XCHECK_DESIGN=designs/lamprey_1100.json"
+build = "make --no-print-directory spare-rtl && patch -d build/spare -p1 --batch < tests/faults/grade_stream_valid_reset.patch"
+command = "make xcheck XCHECK_DESIGN=designs/lamprey_spare.json"
 says = "XCHECK stream control is unknown"
 
 [[fault]]
+name = "spare_mends_undone"
+build = "make --no-print-directory spare-rtl && patch -R -d build/spare -p1 --batch < spare/rtl.patch"
+command = "make defects-bench"
+says = "FAIL defects rate"
+
+[[fault]]
 name = "spare_stream_last_beat_early"
-build = "make --no-print-directory grade-rtl && patch -d build/grade -p1 --batch < tests/faults/grade_stream_tlast_early.patch"
-command = "make stream-bench"
+build = "make --no-print-directory spare-rtl && patch -d build/spare -p1 --batch < tests/faults/grade_stream_tlast_early.patch"
+command = "make stream-bench BENCH_RTL_DIR=build/spare"
 says = "FAIL stream ready_high"
 
 [[fault]]
 name = "spare_write_buffer_entry_stale"
-build = "make --no-print-directory grade-rtl && patch -d build/grade -p1 --batch < tests/faults/grade_write_buffer_entry_stale.patch"
-command = "make write-buffer-bench"
+build = "make --no-print-directory spare-rtl && patch -d build/spare -p1 --batch < tests/faults/grade_write_buffer_entry_stale.patch"
+command = "make write-buffer-bench BENCH_RTL_DIR=build/spare"
 says = "FAIL write buffer posts"
 
 [[fault]]

@@ -1,11 +1,11 @@
 include = ["signoff/quadrant_spare.limits.toml", "signoff/quadrant_grade.toml", "signoff/quadrant_1100_$workload.toml"]
 name = "quadrant-spare"
-design = "designs/quadrant_1100.json"
+design = "designs/quadrant_spare.json"
 
 [vars]
 build = "build"
 # the constraints' folder
-constraints = "quadrant_1100"
+constraints = "quadrant_spare"
 # power workload: func, or shift for the second power configuration, as the grade's partition
 workload = "func"
 
@@ -14,6 +14,12 @@ workload = "func"
 synth = "$build/quadrant_spare/synth/netlist.v"
 def = "$build/quadrant_spare/final.def"
 gds = "$build/quadrant_spare/final.gds"
+
+# the pooled map across the epoch wrap with no export, the epoch driven by the bench
+[[extra_bench]]
+top = "quadrant_wrap_tb"
+files = ["spare/tb/quadrant_wrap_tb.sv"]
+plusargs = ["+test=wrap"]
 
 # the project's own checks on the spare partition, each seen to fail on damage that a regression could cause
 [[fault]]
