@@ -22,11 +22,20 @@ foreach mode $eco_modes {
 }
 set_mode flow
 
+# A level that sets coupling_repair is judged and repaired with the coupling of the nets over the share
+# limit doubled at the slow corner and dropped at the fast one, the worst case that the coupling screen
+# takes, so that the repair covers what the screen holds it to.
 proc read_extraction {name} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::build/$name.spef
+  set spefs [dict create slow $::build/$name.spef fast $::build/$name.spef]
+  if {[info exists ::coupling_repair] && $::coupling_repair} {
+    puts $::report [exec python3 -B scripts/coupling_spef.py --spef $::build/$name.spef \
+      --late $::build/${name}_late.spef --early $::build/${name}_early.spef]
+    set spefs [dict create slow $::build/${name}_late.spef fast $::build/${name}_early.spef]
+  }
   foreach {mode role scene} $::scenes {
-    read_spef -corner $scene $::build/$name.spef
+    read_spef -corner $scene [dict get $spefs $role]
   }
 }
 
