@@ -9,9 +9,11 @@ CI_JOBS ?= 4
 comma := ,
 ci_function := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
-ci_steps := lock quadrant-function lamprey-function quadrant-flow quadrant-equivalence \
+ci_levels := grade spare
+ci_steps := lock rtl-copies quadrant-function lamprey-function quadrant-flow quadrant-equivalence \
   quadrant-early quadrant-floorplan lamprey-synthesis lamprey-early eco-function compact-function \
-  grade-quadrant-function grade-lamprey-function spare-quadrant-function spare-lamprey-function
+  $(foreach level,$(ci_levels),$(addprefix $(level)-,quadrant-function lamprey-function quadrant-flow \
+    quadrant-equivalence quadrant-early quadrant-floorplan lamprey-synthesis lamprey-early))
 
 # $(call ci_step,NAME,STEPS THAT MUST HAVE PASSED,COMMAND)
 define ci_step
@@ -76,41 +78,64 @@ $(ci_dir)/lamprey-early.result: $(ci_dir)/lamprey-synthesis.result
 	$(call ci_step,lamprey-early,lamprey-synthesis,signoff run signoff/lamprey.toml -D build=$(BUILD) \
 	  --early $(BUILD)/lamprey/synth/netlist.v -j $(CI_SIGNOFF_CORES) --out $(ci_dir)/signoff/lamprey.early)
 
+# the releases' rtl copies are made once, before the steps that read them run side by side
+$(ci_dir)/rtl-copies.result:
+	$(call ci_step,rtl-copies,,$(MAKE) --no-print-directory eco-rtl compact-rtl grade-rtl spare-rtl)
+
 # release 1.1: the drop count clear, whose patched rtl and bench are copies that make writes
-$(ci_dir)/eco-function.result:
-	$(call ci_step,eco-function,,$(MAKE) --no-print-directory eco-rtl \
-	  && signoff run signoff/lamprey_drop_clear.toml -D build=$(BUILD) --only $(ci_function) \
+$(ci_dir)/eco-function.result: $(ci_dir)/rtl-copies.result
+	$(call ci_step,eco-function,rtl-copies,signoff run signoff/lamprey_drop_clear.toml -D build=$(BUILD) --only $(ci_function) \
 	  -j $(CI_SIGNOFF_CORES) --out $(ci_dir)/signoff/lamprey_drop_clear)
 
 # release 1.2: the compact derivative, whose rtl copy holds release 1.1's patches and the window buffer's halves
-$(ci_dir)/compact-function.result:
-	$(call ci_step,compact-function,,$(MAKE) --no-print-directory compact-rtl \
-	  && signoff run signoff/lamprey_compact.toml -D build=$(BUILD) --only $(ci_function) \
+$(ci_dir)/compact-function.result: $(ci_dir)/rtl-copies.result
+	$(call ci_step,compact-function,rtl-copies,signoff run signoff/lamprey_compact.toml -D build=$(BUILD) --only $(ci_function) \
 	  -j $(CI_SIGNOFF_CORES) --out $(ci_dir)/signoff/lamprey_compact)
 
-# release 1.3: the 1.1 GHz grade, whose rtl copy holds release 1.2's and the grade's patches, and whose
-# benches run at the grade's period
-grade_function := lock,design,bench
+# releases 1.3 and 1.4: the 1.1 GHz grade and its spare levels, each from its own rtl copy, whose benches run
+# at the grade's period, with the flow through global placement of the partition, its equivalence and the
+# early runs as for release 1.0's levels
+ci_partition_grade := $(GRADE_PARTITION)
+ci_partition_spare := $(SPARE_PARTITION)
+ci_top_grade := $(GRADE_TOP)
+ci_top_spare := $(SPARE_TOP)
+ci_benches_grade := stream-bench CHECKS=$(ci_dir)/grade
+ci_benches_spare := stream-bench write-buffer-bench BENCH_RTL_DIR=$(SPARE_RTL_DIR) CHECKS=$(ci_dir)/spare
 
-$(ci_dir)/grade-quadrant-function.result:
-	$(call ci_step,grade-quadrant-function,,$(MAKE) --no-print-directory grade-rtl \
-	  && signoff run signoff/quadrant_1100.toml -D build=$(BUILD) --only $(grade_function) \
-	  -j $(CI_SIGNOFF_CORES) --out $(ci_dir)/signoff/quadrant_1100)
+define ci_level_steps
+$(ci_dir)/$(1)-quadrant-function.result: $(ci_dir)/rtl-copies.result
+	$$(call ci_step,$(1)-quadrant-function,rtl-copies,signoff run signoff/$(ci_partition_$(1)).toml -D build=$$(BUILD) --only $$(ci_function) \
+	  -j $$(CI_SIGNOFF_CORES) --out $$(ci_dir)/signoff/$(ci_partition_$(1)))
 
-$(ci_dir)/grade-lamprey-function.result: $(ci_dir)/grade-quadrant-function.result
-	$(call ci_step,grade-lamprey-function,,$(MAKE) --no-print-directory grade-rtl \
-	  && signoff run signoff/lamprey_1100.toml -D build=$(BUILD) --only $(grade_function) \
-	  -j $(CI_SIGNOFF_CORES) --out $(ci_dir)/signoff/lamprey_1100 \
-	  && $(MAKE) --no-print-directory stream-bench CHECKS=$(ci_dir))
+$(ci_dir)/$(1)-lamprey-function.result: $(ci_dir)/rtl-copies.result
+	$$(call ci_step,$(1)-lamprey-function,rtl-copies,signoff run signoff/$(ci_top_$(1)).toml -D build=$$(BUILD) --only $$(ci_function) \
+	  -j $$(CI_SIGNOFF_CORES) --out $$(ci_dir)/signoff/$(ci_top_$(1)) \
+	  && $$(MAKE) --no-print-directory $(ci_benches_$(1)))
 
-# release 1.4: the grade laid out again with spare groups, on the grade's rtl copy and benches
-$(ci_dir)/spare-quadrant-function.result: $(ci_dir)/grade-quadrant-function.result
-	$(call ci_step,spare-quadrant-function,,$(MAKE) --no-print-directory grade-rtl \
-	  && signoff run signoff/quadrant_spare.toml -D build=$(BUILD) --only $(grade_function) \
-	  -j $(CI_SIGNOFF_CORES) --out $(ci_dir)/signoff/quadrant_spare)
+$(ci_dir)/$(1)-quadrant-flow.result: $(ci_dir)/rtl-copies.result
+	$$(call ci_step,$(1)-quadrant-flow,rtl-copies,$$(MAKE) --no-print-directory \
+	  $$(BUILD)/$(ci_partition_$(1))/reports/check.txt)
 
-$(ci_dir)/spare-lamprey-function.result: $(ci_dir)/grade-lamprey-function.result
-	$(call ci_step,spare-lamprey-function,,$(MAKE) --no-print-directory grade-rtl \
-	  && signoff run signoff/lamprey_spare.toml -D build=$(BUILD) --only $(grade_function) \
-	  -j $(CI_SIGNOFF_CORES) --out $(ci_dir)/signoff/lamprey_spare \
-	  && $(MAKE) --no-print-directory write-buffer-bench CHECKS=$(ci_dir))
+$(ci_dir)/$(1)-quadrant-equivalence.result: $(ci_dir)/$(1)-quadrant-flow.result
+	$$(call ci_step,$(1)-quadrant-equivalence,$(1)-quadrant-flow,$$(MAKE) --no-print-directory \
+	  $$(BUILD)/$(ci_partition_$(1))/eqcheck/pass.txt)
+
+$(ci_dir)/$(1)-quadrant-early.result: $(ci_dir)/$(1)-quadrant-flow.result
+	$$(call ci_step,$(1)-quadrant-early,$(1)-quadrant-flow,signoff run signoff/$(ci_partition_$(1)).toml -D build=$$(BUILD) \
+	  --early $$(BUILD)/$(ci_partition_$(1))/placed.def -j $$(CI_SIGNOFF_CORES) --out $$(ci_dir)/signoff/$(ci_partition_$(1)).early)
+
+$(ci_dir)/$(1)-quadrant-floorplan.result: $(ci_dir)/$(1)-quadrant-flow.result
+	$$(call ci_step,$(1)-quadrant-floorplan,$(1)-quadrant-flow,$$(MAKE) --no-print-directory \
+	  $$(BUILD)/$(ci_partition_$(1))/reports/floorplan_check.txt)
+
+# the top is synthesized against the placed partition's views
+$(ci_dir)/$(1)-lamprey-synthesis.result: $(ci_dir)/$(1)-quadrant-flow.result
+	$$(call ci_step,$(1)-lamprey-synthesis,$(1)-quadrant-flow,$$(MAKE) --no-print-directory \
+	  $$(BUILD)/$(ci_partition_$(1))/views/quadrant.lef \
+	  && $$(MAKE) --no-print-directory $$(BUILD)/$(ci_top_$(1))/synth/netlist.v)
+
+$(ci_dir)/$(1)-lamprey-early.result: $(ci_dir)/$(1)-lamprey-synthesis.result
+	$$(call ci_step,$(1)-lamprey-early,$(1)-lamprey-synthesis,signoff run signoff/$(ci_top_$(1)).toml -D build=$$(BUILD) \
+	  --early $$(BUILD)/$(ci_top_$(1))/synth/netlist.v -j $$(CI_SIGNOFF_CORES) --out $$(ci_dir)/signoff/$(ci_top_$(1)).early)
+endef
+$(foreach level,$(ci_levels),$(eval $(call ci_level_steps,$(level))))
