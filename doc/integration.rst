@@ -148,7 +148,8 @@ reset            clock          release                              held in the
 ``rst_reg_n``    ``clk_reg``    seen after two edges                 3 register cycles alone
 ================ ============== ==================================== ========================================
 
-The specification states no shortest reset. The lengths that the benches hold are the ones known to work.
+The shortest reset is given in the specification, section Resets, and the benches hold the lengths in the
+table.
 
 At power-up the three resets are asserted together. ``rst_core_n`` is released first, and the core then
 clears its SRAMs. ``rst_reg_n`` is released next, and a request made during the clear is acknowledged
@@ -461,8 +462,7 @@ core clock                       0.909 ns in func and bist, and in capture and s
 stream                           every ``m_axis_*`` output leaves a register of a two-beat output stage,
                                  and ``m_axis_tready`` reaches only that stage's enables; beat timing and
                                  first-beat latency as release 1.2
-core reset                       ``m_axis_tvalid`` falls at the first ``clk_core`` edge of a core reset,
-                                 one edge earlier
+core reset                       ``m_axis_tvalid`` falls one ``clk_core`` edge earlier at a core reset
 partition boundary               the top's share of a boundary path stays 300 ps, the partition's falls to
                                  609 ps
 test clocks                      timed with the phases 3.636 ns long and 0.909 ns apart; a tester that

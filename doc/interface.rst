@@ -103,24 +103,29 @@ window. ``m_axis_tlast`` is high on beat 63 and ``m_axis_tuser`` on beat 0 of wi
 hold ``m_axis_tready`` low for any time.
 
 With the output stage empty, ``m_axis_tvalid`` rises with beat 0 of a window two ``clk_core`` cycles after
-the first cycle in which the window's slot in the window buffer is full, and with ``m_axis_tready`` held
-high the window's 64 beats leave in 64 consecutive cycles. A core reset ends the current packet without
-``m_axis_tlast``, and the first packet after the reset is window 0 from its beat 0.
+the first cycle in which the window's slot in the window buffer is full. An assembly write takes the window
+buffer before the stream, so with ``m_axis_tready`` held high a packet's 64 beats leave in consecutive
+cycles but for one cycle for each word written meanwhile into another window's slot, at most 192 (window 0
+of a frame can take 256 cycles). A core reset ends the current packet without ``m_axis_tlast``, and the
+first packet after the reset is window 0 from its beat 0.
 
 On the 1.1 GHz grade every ``m_axis_*`` output comes straight from a register of an output stage that
 holds two beats, and ``m_axis_tready`` drives only that stage's load enables, so the receiver sees no
 combinational path from ``m_axis_tready``. The first beat's latency and the beat timing are those above.
 The grade's stream resets from the core reset synchronizer itself, so ``m_axis_tvalid`` is low from the
 first ``clk_core`` rising edge after ``rst_core_n`` falls, where releases 1.0 to 1.2 take one edge more.
+At power-up the clock gates open only at the first ``clk_core`` edge of the reset, so there every release
+takes one edge more.
 
 Register port
 -------------
 
 A request is a rising ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` held stable until
-``reg_ack`` rises. ``reg_ack`` then stays high, with ``reg_rdata`` valid for a read, until ``reg_req``
-falls, and falls within 4 ``clk_reg`` cycles after it. The next request may rise once ``reg_ack`` is low.
-An unmapped address reads 0 and ignores writes. The port reacts to the level of ``reg_req``, so a request
-still high when a register reset ends is served again.
+``reg_ack`` rises. Outside a core reset and the SRAM clear that follows it, ``reg_ack`` rises at the third
+``clk_reg`` edge after the one that takes the request. ``reg_ack`` then stays high, with ``reg_rdata``
+valid for a read, until ``reg_req`` falls, and falls within 4 ``clk_reg`` cycles after it. The next request
+may rise once ``reg_ack`` is low. An unmapped address reads 0 and ignores writes. The port reacts to the
+level of ``reg_req``, so a request still high when a register reset ends is served again.
 
 ======== ================= ====== ========== ==============================================================
 address  name              access reset      meaning
@@ -144,6 +149,9 @@ address  name              access reset      meaning
 0x12     ``WIN_POS_2``     R      0x00E0     the same for window 2
 0x13     ``WIN_POS_3``     R      0xE0E0     the same for window 3
 ======== ================= ====== ========== ==============================================================
+
+Bits outside a register's field read 0. An RW field reads back as written, ``TICK_PERIOD`` under 255 and
+``GAIN`` over 16 included. Access R ignores writes.
 
 Tick, half-life, filter window and decay are counted in ``clk_core`` cycles and ticks. On the 1.1 GHz grade
 a tick of the same length in ns takes a ``TICK_PERIOD`` 10% higher than at 1.0 GHz.
@@ -175,6 +183,10 @@ event and export on the regfile              events first for 256 cycles, then t
                                              read the regfile before the export's read
 register write while traffic runs            events issued after the write reaches the core use the new value,
                                              those in flight may use either
+``SAL_THRESHOLD`` or ``GAIN`` written while  each comparison and each axis's step uses the value of its own
+a frame's picks or tracker update run        cycle, so that frame can use both values. It can then pick a
+                                             winner that neither value alone picks, or move a window on one
+                                             axis with the old gain and on the other with the new
 BIST started during traffic                  ``mbist_start`` does nothing while ``mbist_mode`` is 0;
                                              ``mbist_mode`` may change only in core reset
 window readout while the stream is stalled   assembly of window ``k`` waits until window ``k``'s previous
@@ -183,8 +195,15 @@ lane word in the first cycle after a sensor  ignored for the first three ``clk_s
 reset                                        release, accepted from the fourth
 register request in the first cycle after    served normally, after the synchronizer's two cycles
 a register reset
-lane word after a core reset                 held in the FIFO until the SRAM clear ends, then dispatched;
-                                             dropped and counted only when the FIFO is full
+lane word after a core reset                 dropped and counted until the lanes see the release, which is
+                                             at most 7 ``clk_core`` cycles and then 3 to 4 ``clk_sensor``
+                                             cycles after ``rst_core_n`` rises, for a reset held at least
+                                             4 ``clk_sensor`` cycles. The first word taken is the one
+                                             sampled at the third ``clk_sensor`` edge after ``clk_core``
+                                             edge 7 of the release, or at the fourth when its synchronizer
+                                             misses the first edge. Later words wait in the FIFO until the
+                                             SRAM clear ends, then are dispatched, and are dropped and
+                                             counted only when the FIFO is full
 register request during a core reset         acknowledged after the core's SRAM clear ends
 stream after a core reset                    ``m_axis_tvalid`` low until the first frame's window 0 is
                                              assembled

@@ -51,7 +51,11 @@ Time base
 The time base counts ``clk_core`` cycles. A tick lasts ``max(TICK_PERIOD, 255) + 1`` cycles. The
 timestamp is a 7-bit tick count that wraps. A half-life epoch lasts ``HALF_LIFE + 1`` ticks, and the epoch
 is a 16-bit count that wraps. The top broadcasts both counts to the quadrants through registers, so a
-quadrant sees them two cycles late. Both counts are 0 after a core reset.
+quadrant sees them two cycles late. Both counts are 0 after a core reset. The cycle count starts when the
+top's logic leaves reset and runs through the SRAM clear. A new ``TICK_PERIOD`` applies to the tick in
+progress, which ends once its count reaches the new period, or within three cycles of the write's access
+if it is already past. A new ``HALF_LIFE`` applies to the epoch in progress, which ends at its next tick if
+it is already past.
 
 Pixel state and age
 ~~~~~~~~~~~~~~~~~~~
@@ -151,8 +155,8 @@ Window assembly and stream
 Windows are assembled and streamed in the order 0 to 3. Window ``k`` owns words ``64k`` to ``64k + 63`` of
 the window buffer, row ``r`` and word ``c`` of the window at ``64k + 2r + c``. Assembly requests the part
 of the window in each quadrant it covers, in quadrant order, one quadrant at a time, and writes the
-returned words. It starts writing window ``k`` only after the last beat of window ``k``'s previous packet
-has been accepted, so that every packet comes from one readout.
+returned words. It requests the readouts of window ``k``, which convert its words, only after the last
+beat of window ``k``'s previous packet has been accepted, so that every packet comes from one readout.
 
 A packet is 64 beats of one window in buffer order. ``m_axis_tlast`` is set on beat 63, and
 ``m_axis_tuser`` on beat 0 of window 0. Register ``WIN_POS_k`` takes the window's origin when its beat 0
@@ -163,8 +167,11 @@ Frames
 
 Frames run back to back. The gather of frame ``n`` fills buffer ``n mod 2`` and starts when the saliency
 unit has finished with that buffer. Saliency, the picks, the tracker update and assembly of frame ``n``
-follow in turn. ``FRAME_COUNT`` counts frames whose four packets have been sent, one cycle after the
-last beat is accepted.
+follow in turn. Saliency of frame ``n`` starts once the picks and tracker update of frame ``n - 1`` have
+ended, and the picks of frame ``n`` once the assembly of frame ``n - 1`` has ended. The gather of frame
+``n`` therefore starts only after every packet of frame ``n - 5`` has been accepted, and a held stream
+stops the gathers and their exports. ``FRAME_COUNT`` counts frames whose four packets have been sent,
+one cycle after the last beat is accepted.
 
 Quadrant
 --------
@@ -239,7 +246,9 @@ SRAM wrappers switch the SRAM ports to the controller while ``mbist_mode`` is 1.
 and may change only while ``rst_core_n`` is asserted. A rising edge of ``mbist_start`` (synchronized at the
 top) starts the controllers. ``mbist_done`` rises when all have finished and ``mbist_fail`` when any read
 missed, and both hold until the next reset. The clear follows the test. With ``mbist_mode`` at 1 the
-dispatcher sends no events, so lane words fill the FIFOs and are then dropped and counted.
+dispatcher sends no events, so lane words fill the FIFOs and are then dropped and counted. The register
+port works as in functional mode, but no packet is sent, because the quadrants start no export while
+their SRAMs belong to the controllers and the first frame's gather therefore never ends.
 
 Top
 ---
@@ -253,7 +262,10 @@ holds 17 words while its quadrant takes none. A word that finds its FIFO full is
 ``DROP_COUNT_L``. The
 dispatcher has one round-robin arbiter for each quadrant over the four lane heads, and sends at most one
 event a cycle to each quadrant when it holds a credit for it. A lane head waits while its quadrant has no
-credit or the arbiter serves another lane.
+credit or the arbiter serves another lane. A lane word is written into its FIFO at the ``clk_sensor`` edge
+after the one that samples it, and is issued to its bank at the earliest in the ``clk_core`` cycle that
+starts at the fifth ``clk_core`` edge after that write. It is issued later while its FIFO, the arbiter,
+its quadrant's credits or input queue, its bank, a readout or an export holds it back.
 
 Register port
 ~~~~~~~~~~~~~
@@ -371,9 +383,11 @@ Resets
 ------
 
 Each top clock has its own reset, asserted asynchronously and released through a reset synchronizer of two
-asynchronously cleared flops outside the scan chains. In test mode the synchronizer output follows the raw
-reset input. Logic uses synchronous reset. The quadrant's ``rst_n`` is driven by a register of the top from
-the core reset.
+asynchronously cleared flops outside the scan chains. Logic uses synchronous reset. In functional and BIST
+mode a reset pin held low for any time, even between two edges of its clock, resets its whole domain,
+since the synchronizer then holds the domain in reset for two more edges. In test mode the synchronizer
+output follows the raw reset input. The quadrant's ``rst_n`` is driven by a register of the top from the
+core reset.
 
 ============== ================================================================================
 reset alone    effect
@@ -383,9 +397,10 @@ sensor         lane capture and FIFO write sides reset. Every FIFO is flushed, i
                ``clk_sensor`` cycles after release. The core keeps running.
 core           every core register, the quadrants, the time base and the register file go to
                reset values. FIFOs flushed. The writers drop and count words while the core is in
-               reset. During the SRAM clear that follows, words wait in the FIFO and are dropped
-               and counted only when it is full. ``m_axis_tvalid`` is low. A register request
-               waits and is served after the clear.
+               reset and until the lanes see its release, early in the SRAM clear that follows
+               (the interface, section Requests that meet). Later words wait in the FIFO and are
+               dropped and counted only when it is full. ``m_axis_tvalid`` is low. A register
+               request waits and is served after the clear.
 register       the handshake logic resets and ``reg_ack`` falls. A request in flight is dropped,
                although a write that already reached the core stays done. The first request after
                release is served normally.
@@ -651,12 +666,13 @@ into the stage in the cycle whose edge the next read would overwrite, whatever `
 drove before. Each entry carries its ``tlast``, ``tuser``, first-beat flag and slot, decoded from the read
 address when the read is issued.
 
-The beat timing is release 1.2's: with the stage empty, beat 0 of a window is valid two cycles after its
-slot is full, and with ``m_axis_tready`` high the 64 beats of a window leave in 64 consecutive cycles.
-Every address is read once, where release 1.2 repeated the read in every cycle of a stall.
+The beat timing is release 1.2's. With the stage empty, beat 0 of a window is valid two cycles after its
+slot is full. With ``m_axis_tready`` high a beat leaves in every cycle but those whose read an assembly
+write holds back, since the write takes the window buffer first. Every address is read once, where release
+1.2 repeated the read in every cycle of a stall.
 
 The stream resets from the core reset synchronizer itself rather than from the top's registered reset, so
-that ``m_axis_tvalid`` falls at the first core edge of a reset. The locked bench asks for that at the second
+that ``m_axis_tvalid`` falls one core edge earlier at a reset. The locked bench asks for that at the second
 edge, and release 1.2's stream, one edge later, fails it at 0.909 ns, where one of the bench's core resets
 falls while a window streams.
 
