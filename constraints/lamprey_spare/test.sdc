@@ -55,9 +55,11 @@ set tester_outputs [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tlast m_axis_t
 set_input_delay -clock scan_clk -max 2000 $tester_inputs
 set_input_delay -clock scan_clk -min 1000 $tester_inputs
 
-# scan_en is driven between phase 3 and the next phase 0, 3.1 to 3.4 core periods after the scan_clk edge
+# scan_en is driven 2.95 to 3.15 core periods after the scan_clk edge at the pin. That edge lags phase 0
+# inside by the forwarding delay, so the change reaches the registers after phase 3 and before the next
+# phase 0.
 set core_period [get_property [get_clocks clk_core] period]
-set_input_delay -clock scan_clk -max [expr {3.4 * $core_period}] [get_ports scan_en]
-set_input_delay -clock scan_clk -min [expr {3.1 * $core_period}] [get_ports scan_en]
+set_input_delay -clock scan_clk -max [expr {3.15 * $core_period}] [get_ports scan_en]
+set_input_delay -clock scan_clk -min [expr {2.95 * $core_period}] [get_ports scan_en]
 set_output_delay -clock scan_clk -max 1100 $tester_outputs
 set_output_delay -clock scan_clk -min 900 $tester_outputs
