@@ -381,7 +381,7 @@ level-figures: $(BUILD)/macros/fakeregfile_128x64.lef
 RATE_DESIGN = $(XCHECK_DESIGN)
 DEFECTS_DESIGN = designs/$(SPARE_TOP).json
 DEFECTS_PARTITION_DESIGN = designs/$(SPARE_PARTITION).json
-DEFECTS_RUNS := rate read_reset lane_reset
+DEFECTS_RUNS := rate read_reset lane_reset lane_reset_short
 design_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 top_bench = timeout 300 $(SIM) $(SIM_FLAGS) $(SIM_LIBRARY_FLAGS) --top lamprey_defects_tb $(sort $(wildcard models/*.sv)) \
   $(call design_files,$(1)) spare/tb/lamprey_defects_tb.sv

@@ -547,12 +547,145 @@ module lamprey_defects_tb;
     $display("[%0d] %s: %0d words not on the surface in %0d resets", cycle, test_name, missing_total, resets);
   endtask
 
+  // lane_reset_short: a core reset of about 60 cycles, then a short one whose fall is swept over the first
+  // core cycles after the release
+  task automatic run_lane_reset_short();
+    real widths [7] = '{0.3, 0.6, 0.9, 1.3, 1.8, 2.7, 4.1};
+    int last_delay;
+    int steps;
+    int rounds;
+    int missing_total;
+    int losing_rounds;
+    last_delay = 40;
+    void'($value$plusargs("lane=%d", lane_used));
+    void'($value$plusargs("last_delay=%d", last_delay));
+    steps = int'($floor(10.0 * last_delay * core_period));
+    rounds = 4 * steps;
+    watchdog_ns = rounds * 1500.0 * core_period + 5000.0;
+    missing_total = 0;
+    losing_rounds = 0;
+    lane_driven = 1'b1;
+
+    reset_all();
+    core_cycles(CLEAR_CYCLES + 40);
+
+    for (int round = 0; round < rounds; round++) begin
+      int start_edge;
+      int alignment;
+      int count_before;
+      int count_after;
+      int counted;
+      int before_fall;
+      int after_fall;
+      int missing;
+      int stale;
+      real delay_ns;
+      real width_ns;
+      real offset_ns;
+      real fall_ns;
+
+      // the release moves by whole nanoseconds against clk_sensor and the fall by 0.1 ns steps after it,
+      // so the fall never meets a clk_sensor edge
+      alignment = round % 4;
+      delay_ns = 0.1 * (round / 4 + 1);
+      width_ns = widths[round % 7] * core_period;
+      offset_ns = 0.25 + alignment + delay_ns;
+      offset_ns -= SENSOR_PERIOD_NS * $floor(offset_ns / SENSOR_PERIOD_NS);
+
+      // the count saturates at 0xffff after about a thousand rounds, so it is cleared well before
+      read_drop_count(count_before);
+      if (count_before >= 'h8000) begin
+        bit [31:0] unused;
+        register_access(1'b1, REG_DROP_COUNT + lane_used, '0, unused);
+        read_drop_count(count_before);
+      end
+      sent.delete();
+      lane_next_pixel = 128 * round;
+
+      // first reset
+      start_edge = sensor_edges + 2;
+      wait (sensor_edges == start_edge);
+      #0.3;
+      lane_on = 1'b1;
+      #(SENSOR_PERIOD_NS / 2.0);
+      rst_core_n = 1'b0;
+      wait (sensor_edges == start_edge + 15);
+      #(0.25 + alignment);
+      rst_core_n = 1'b1;
+
+      // the lane is idle from the release up to the second fall, so that no word is taken and then flushed
+      // and every word of the round must be counted or on the surface. It turns on half a sensor cycle ahead
+      // of the fall, so that the first edge after the fall takes a word.
+      if (delay_ns > SENSOR_PERIOD_NS / 2.0) begin
+        lane_on = 1'b0;
+        #(delay_ns - SENSOR_PERIOD_NS / 2.0);
+        lane_on = 1'b1;
+        #(SENSOR_PERIOD_NS / 2.0);
+      end else begin
+        #(delay_ns);
+      end
+
+      // second reset
+      rst_core_n = 1'b0;
+      fall_ns = $realtime;
+      #(width_ns);
+      rst_core_n = 1'b1;
+      release_cycle = cycle;
+      core_cycles(CLEAR_CYCLES + 160);
+      lane_on = 1'b0;
+      core_cycles(400);
+
+      read_drop_count(count_after);
+      counted = (count_after - count_before) & 16'hffff;
+      before_fall = 0;
+      after_fall = 0;
+      missing = 0;
+      stale = 0;
+      foreach (sent[i]) begin
+        bit [7:0] pixel;
+        pixel = surface_pixel(sent[i].pixel / 32, sent[i].pixel % 32);
+        if (sent[i].sampled_ns > fall_ns) begin
+          after_fall++;
+          if (!pixel[7]) begin
+            missing++;
+          end
+        end else begin
+          before_fall++;
+          if (pixel[7]) begin
+            stale++;
+          end
+        end
+      end
+      missing_total += missing;
+      if (counted < before_fall + missing) begin
+        losing_rounds++;
+      end
+      $display("[%0d] %s: round %0d, second reset %0.1f ns after the release, %0.2f ns past a sensor edge, %s",
+               cycle, test_name, round, delay_ns, offset_ns,
+               $sformatf("%0.2f ns long, %0d words before its fall, %0d from it, %0d not on the surface, %0d counted",
+                         width_ns, before_fall, after_fall, missing, counted));
+      check(counted >= before_fall + missing,
+            $sformatf("round %0d: %0d words sent from the first fall are neither on the surface nor counted, %s",
+                      round, before_fall + missing - counted,
+                      $sformatf("second reset %0.1f ns after the release, %0.2f ns past a sensor edge, %0.2f ns long",
+                                delay_ns, offset_ns, width_ns)));
+      check(counted <= before_fall + missing,
+            $sformatf("round %0d: %0d words counted, but only %0d are missing", round, counted, before_fall + missing));
+      check(stale == 0, $sformatf("round %0d: %0d words sent before the second fall are on the surface after the clear",
+                                  round, stale));
+      check(after_fall > 0, $sformatf("round %0d: no word sent after the second fall", round));
+    end
+    $display("[%0d] %s: %0d words not on the surface in %0d rounds, %0d rounds with words lost", cycle, test_name,
+             missing_total, rounds, losing_rounds);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "rate": run_rate();
       "read_reset": run_read_reset();
       "lane_reset": run_lane_reset();
+      "lane_reset_short": run_lane_reset_short();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (checks == 0) begin
