@@ -100,7 +100,7 @@ ci_partition_spare := $(SPARE_PARTITION)
 ci_top_grade := $(GRADE_TOP)
 ci_top_spare := $(SPARE_TOP)
 ci_benches_grade := stream-bench CHECKS=$(ci_dir)/grade
-ci_benches_spare := stream-bench write-buffer-bench BENCH_RTL_DIR=$(SPARE_RTL_DIR) CHECKS=$(ci_dir)/spare
+ci_benches_spare := stream-bench write-buffer-bench defects-bench BENCH_RTL_DIR=$(SPARE_RTL_DIR) CHECKS=$(ci_dir)/spare
 
 define ci_level_steps
 $(ci_dir)/$(1)-quadrant-function.result: $(ci_dir)/rtl-copies.result

@@ -72,3 +72,9 @@ command = "make level-figures CHECKS=build/checks/fault"
 says = "FAIL channel north"
 needs = ["build/quadrant/final.v", "build/lamprey/final.v", "build/quadrant/final.def", "build/lamprey/final.def", "build/quadrant/final_*.spef", "build/lamprey/final_*.spef"]
 release = true
+
+# scan_en in test, driven by the tester with the other inputs
+[[timing.port]]
+name = "scan_en"
+modes = ["capture", "shift"]
+input_ns = [1.0, 2.0]

@@ -97,3 +97,9 @@ command = "make level-figures TOP_DIR=build/lamprey_1100 PARTITION_DIR=build/qua
 says = "FAIL channel north"
 needs = ["build/quadrant_1100/final.v", "build/lamprey_1100/final.v", "build/quadrant_1100/final.def", "build/lamprey_1100/final.def", "build/quadrant_1100/final_*.spef", "build/lamprey_1100/final_*.spef"]
 release = true
+
+# scan_en in test, driven by the tester with the other inputs
+[[timing.port]]
+name = "scan_en"
+modes = ["capture", "shift"]
+input_ns = [1.0, 2.0]

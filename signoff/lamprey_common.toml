@@ -37,7 +37,8 @@ modes = ["func", "bist"]
 output_ns = [0.5, 0.5]
 
 # in test every pin is timed against the forwarded scan_clk: the tester drives inputs 1.0 to 2.0 ns
-# after its edge and strobes outputs 1.0 ns before the next one with 100 ps of setup and hold
+# after its edge and strobes outputs 1.0 ns before the next one with 100 ps of setup and hold; each level
+# gives scan_en's window itself
 [[timing.port]]
 name = "lane*"
 modes = ["capture", "shift"]
@@ -67,11 +68,6 @@ output_ns = [0.9, 1.1]
 
 [[timing.port]]
 name = "scan_in*"
-modes = ["capture", "shift"]
-input_ns = [1.0, 2.0]
-
-[[timing.port]]
-name = "scan_en"
 modes = ["capture", "shift"]
 input_ns = [1.0, 2.0]
 

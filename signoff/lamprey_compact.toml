@@ -82,3 +82,9 @@ command = "make level-figures TOP_DIR=build/lamprey_compact CHECKS=build/checks/
 says = "FAIL channel north"
 needs = ["build/quadrant/final.v", "build/lamprey_compact/final.v", "build/quadrant/final.def", "build/lamprey_compact/final.def", "build/quadrant/final_*.spef", "build/lamprey_compact/final_*.spef"]
 release = true
+
+# scan_en in test, driven by the tester with the other inputs
+[[timing.port]]
+name = "scan_en"
+modes = ["capture", "shift"]
+input_ns = [1.0, 2.0]

@@ -173,3 +173,9 @@ command = "make level-figures TOP_DIR=build/lamprey_drop_clear CHECKS=build/chec
 says = "FAIL channel north"
 needs = ["build/quadrant/final.v", "build/lamprey_drop_clear/final.v", "build/quadrant/final.def", "build/lamprey_drop_clear/final.def", "build/quadrant/final_*.spef", "build/lamprey_drop_clear/final_*.spef"]
 release = true
+
+# scan_en in test, driven by the tester with the other inputs
+[[timing.port]]
+name = "scan_en"
+modes = ["capture", "shift"]
+input_ns = [1.0, 2.0]

@@ -36,13 +36,6 @@ top = "stream_tb"
 files = ["grade/tb/stream_tb.sv"]
 plusargs = ["+test=ready_high +first_beat_cycles=3", "+test=ready_low_first_beat", "+test=ready_toggle", "+test=ready_random +seed=1", "+test=ready_random +seed=2", "+test=core_reset"]
 
-# the spare levels' mends at the top's ports: one quadrant's events a kcycle with the banks rotating, a
-# register read over a core reset and lane words at a core reset
-[[extra_bench]]
-top = "lamprey_defects_tb"
-files = ["spare/tb/lamprey_defects_tb.sv"]
-plusargs = ["+test=rate", "+test=read_reset", "+test=lane_reset"]
-
 # the project's own checks on the spare layouts and the spare levels' rtl copy, each seen to fail on damage
 # that a regression could cause
 # the grade's stream module exists only in the rtl copies, so these patch the spare levels' copy
@@ -124,3 +117,10 @@ command = "make coupling-screen COUPLING_LEVEL=lamprey_spare CHECKS=build/checks
 says = "FAIL coupling setup func"
 needs = ["build/lamprey_spare/final.v", "build/lamprey_spare/final_*.spef", "build/quadrant_spare/views/*"]
 release = true
+
+# scan_en in test, driven between phase 3 and the next phase 0, 2.95 to 3.15 core periods after the scan_clk
+# edge, as the spare top's test constraints give it
+[[timing.port]]
+name = "scan_en"
+modes = ["capture", "shift"]
+input_ns = [2.682, 2.863]

@@ -15,12 +15,6 @@ synth = "$build/quadrant_spare/synth/netlist.v"
 def = "$build/quadrant_spare/final.def"
 gds = "$build/quadrant_spare/final.gds"
 
-# the pooled map across the epoch wrap with no export, the epoch driven by the bench
-[[extra_bench]]
-top = "quadrant_wrap_tb"
-files = ["spare/tb/quadrant_wrap_tb.sv"]
-plusargs = ["+test=wrap"]
-
 # the project's own checks on the spare partition, each seen to fail on damage that a regression could cause
 [[fault]]
 name = "spare_regfile_slid_onto_bank"
