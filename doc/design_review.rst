@@ -441,3 +441,130 @@ What the cases became, on the layouts of the run record Release 1.4: spare base:
 - B13. The final layout is held against the spare list by the spare check, not each stage's.
 - B14. The threshold and factors are derived in the specification. Hold is read at factor 0, not -1, and
   the nets of a fix are not screened.
+
+Review of the release 1.4 mends
+-------------------------------
+
+The mends of release 1.4 (the specification, section Spare cells: a base for metal-only changes,
+subsection Mends) were reviewed after their patch and benches had been written. The patch, the modules it
+changes and both spare levels' capture constraints were read against the specification, the interface and
+the sign-off configuration. The spare levels' own benches and the locked top bench's runs ``reset_core``
+and ``workload`` were run on the spare RTL copy at 1.0 and 0.909 ns, and the cases below that quote
+figures were also run in variants of the spare benches that the project does not keep. No layout, timing
+report or sign-off run of the mended RTL was read.
+
+==== ============================================ ======== ============================================ ==========================================
+case failing case                                 severity fix                                          covered by
+==== ============================================ ======== ============================================ ==========================================
+M1   A core reset shorter than about 2 ns falls   medium   The lost-core flag sets whenever the lanes'  ``lane_reset_short``, which sweeps a short
+     within about 4 ns after the core raises its           core reset is asserted and clears once the   second reset over 40 core cycles after a
+     ready flag for the lanes, at most 7 core              synchronized ready flag has fallen after it. release in 0.1 ns steps, and fails on the
+     cycles after a previous release. The lost-                                                         first patch (19 of 1,600 rounds) and on
+     core flag of the first patch set only when                                                         the grade
+     the synchronized ready flag was high at the
+     fall, and here the flag's rise is still in
+     its synchronizer. The lanes' own
+     synchronizer releases before that rise has
+     crossed, so the rise opened the writer for
+     one cycle, and one word sampled after the
+     fall was written and then flushed without a
+     count. A variant of ``lane_reset`` with
+     falls 0 to 8.75 ns after the flag's rise
+     lost one word in 75 of 1,404 rounds at 1.0
+     ns and in 51 of 1,404 at 0.909 ns, all with
+     resets of 1.6 ns or less falling at most 3.5
+     ns after the rise.
+M2   ``live`` and the lost-core flag sample the   low      The interface states that the word sampled   ``lane_reset`` sweeps the fall over 12
+     lanes' core reset, which falls                        at the fall's edge may be flushed. No MTBF   offsets of the sensor cycle, in a
+     asynchronously with the pin, and ``live``             figure is derived, as for G14.               simulation without metastability
+     drives the FIFO's write and drop in the
+     same cycle. Resolved either way, the word of
+     the edge that meets the fall is dropped and
+     counted or taken as sampled before the fall
+     and flushed, and the reset holds both flags
+     closed from the next edge. A flag that
+     resolves late could write and count one
+     word, or do neither. Every synchronous reset
+     of the design takes its asynchronous
+     assertion in the same way.
+M3   ``access_rdata`` has no reset and loads only low      The interface states that ``reg_rdata`` has  four-state reset check (``reg_ack``);
+     at a read's access, but the port takes it             no meaning for a write, and that it is       ``read_reset`` (a read's data known and
+     with every done level. A write acknowledged           unknown in four-state simulation until the   right)
+                                                           first read after power-up.
+     before the first read after power-up gives
+     ``reg_rdata`` unknown in four-state
+     simulation (0 in release 1.3). The
+     four-state check reads only drop counts,
+     after reads.
+M4   Sign-off runs every bench run with           medium   The spare benches run outside sign-off's     ``rate`` at 1.0 ns (1000.0 events a
+     ``+period_ns`` at the first clock's period,           bench, mutants and coverage: as an own check kcycle, 4,000 in 4,000 cycles, no drop);
+     ``clk_core``'s 0.909 ns. The lanes then               of the spare levels, in CI, and in a fault   the rate check of each top at 1.0 ns
+     bring 0.909 words a core cycle, and ``rate``          of the spare top that undoes the mends.
+     reads 910.1 events a kcycle and fails. Sign-          ``rate`` runs at 1.0 ns.
+     off also holds that a bench does not look
+     inside the design, and the spare benches
+     read internal signals and memories.
+M5   The spare top's sign-off configuration took  medium   Each top's configuration gives its own       the sdc check of ``lamprey-spare``
+     the common port entry for ``scan_en`` in              ``scan_en`` entry, the spare top's 2.682 to
+     capture and shift, 1.0 to 2.0 ns, which the           2.863 ns as its constraints give it.
+     SDC must cover with a ``-min`` of at most
+     1.0 ns. The spare constraints give more, so
+     the port budget check must fail in capture.
+     Found by reading the configuration and the
+     check's rule, and seen in the spare top's
+     early run.
+M6   Mend 1 takes the partition's ``evt_credit``  medium   None needed in the RTL if the layout closes  sign-off timing of both spare levels in
+     pin through the top's wiring and the credit           them. The boundary path must stay inside     func and bist, and the flat timing check
+     adder into the credit count, with no                  the top's 300 ps share.
+     register between, and mend 4 adds a
+     synchronizer whose output reaches two flags
+     in each of four FIFOs. Neither path was
+     timed for this review.
+M7   No simulation switches ``scan_en`` between   low      None. The partition's capture constraints    sign-off timing of the capture mode at both
+     shift and capture. The hold at the phase 3            time ``scan_en`` only within its boundary    levels, and the flat timing check
+     edge rests on 0.1 core period (91 ps at               budget, so the protocol is held at the top
+     0.909 ns) plus the ``scan_en`` tree's                 and in flat timing alone.
+     shortest delay, against the offset of the
+     forwarded clock.
+==== ============================================ ======== ============================================ ==========================================
+
+These cases were worked through the patch without a fault:
+
+M8, a ``map_req`` during a silent pass
+    The request restarts the pass as an export from word 0 and takes the current epoch as the pass's start.
+    Silent words still in the update pipeline carry no export flag, so exactly 128 words follow on
+    ``map_valid``, and an export's last read keeps its flag. In the ``wrap`` test the export after the wrap
+    restarts a silent pass at word 43, and its checks of all 256 cells hold. No test aims at the case.
+M9, a silent pass under BIST
+    The pass reads only when the SRAMs do not belong to the BIST controller, and they belong to it for the
+    whole of BIST mode. A pass that falls due there starts, reads nothing and holds the event queue one
+    cycle in eight, while the dispatcher sends no event. ``mbist_mode`` changes only in a core reset, which
+    ends the pass. Nothing shows at the ports. No test.
+M10, the pass start at a reset
+    The start's bit 14 resets to 0 together with the time base and the regfile's cells, so the first
+    silent pass comes 32,768 epochs after the reset unless an export comes first. No test of the spare levels
+    aims at it.
+M11, a core domain that does not see the reset
+    With ``clk_core`` stopped, the core keeps its ready flag, the lost-core flag stays set and every word is
+    dropped and counted. When the clock runs again, the core's synchronizer still holds the reset for two
+    edges, the ready flag falls and the writers reopen after the clear. Variants of ``lane_reset`` at 1.0 ns
+    with ``clk_core`` stopped for 200 and 800 ns from the fall, the pin rising halfway, counted every word
+    that did not reach the surface in each of 12 resets, and single resets of 0.1 ns to 16 core cycles did
+    the same. In test mode both synchronizers pass the raw pin and every core clock gate is open during the
+    reset, so the ready flag falls there too. No project test holds a short reset or a stopped clock.
+M12, the credit count at a core reset
+    The dispatcher resets from the top's reset register, one edge before the quadrant's own reset reaches
+    its queue, so a credit on ``evt_credit`` in that edge meets a count held at 0. The quadrant returns no
+    credit until its clear ends, after the top has left reset, and the count restarts from its four initial
+    credits. A variant at 1.0 ns with 16 core resets in a burst into quadrant 0 found every count at 4 and
+    the queue empty afterwards, and the locked bench's ``reset_core`` passes on the spare RTL. An extra
+    credit would overrun the queue there. A lost one would only slow the quadrant, and no test reads the
+    count.
+M13, other core values that cross at a core reset
+    The read pointer clears at the second core edge of a reset and reaches the writer's full flag two sensor
+    edges later, after the writer has closed. The drop count clear keeps its own rules for a core reset (the
+    specification, section Drop count clear). The register port takes no core value but the read data and
+    the done level.
+M14, the silent pass against the event rate
+    A silent pass takes the export's slots, one in eight for at most 1,024 cycles once in 16,385 epochs or more,
+    far less often than the exports of running frames, so it adds no loss that exports do not.

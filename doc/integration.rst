@@ -185,6 +185,16 @@ edge and strobes outputs 1.0 ns before the next one, with 100 ps of setup and ho
 ``clk_core`` depends on the cycle in which ``rst_core_n`` was released, so the tester follows
 ``scan_clk`` and not ``clk_core``.
 
+In release 1.4 the tester drives ``scan_en`` in a window of its own, 2.95 to 3.15 ns after the rising edge
+of ``scan_clk`` at the pin with ``clk_core`` at 1.0 ns. The pin's edge lags phase 0 inside by the
+forwarding delay, so the change reaches the registers after the phase 3 edge of the shift cycle and before
+the next phase 0 edge, and all four phases of a shift cycle see the same value (the specification, section
+Test). The constraints of the capture mode time the window at the grade's 0.909 ns as 2.95 to 3.15 core
+periods. That is conservative for a tester at 1.0 ns, because the hold margin at the phase 3 edge grows
+with the window's distance from that edge and the setup margin at the next phase 0 edge with the distance
+to it, both fractions of the period, while the delays of the forwarded clock and the ``scan_en`` tree stay
+the same. In releases 1.0 to 1.3 the change of ``scan_en`` is not timed.
+
 Scan chains
 ~~~~~~~~~~~
 
@@ -496,6 +506,9 @@ spare cells                      17 groups of 12 cells in the partition and 19 a
                                  tie net ``spare_gNN_low``, outputs open, placed fixed
 scan                             the spare flops, 34 a partition and 38 at the top, are the only scan
                                  flops on no chain; chains as the grade's
+behaviour                        the four mends of the specification, section Spare cells: a base for
+                                 metal-only changes, subsection Mends
+``scan_en``                      driven 2.95 to 3.15 ns after the ``scan_clk`` edge (section Test)
 power in the burst and in shift  partition 36.73 mW with 0.24% drop, 9.12 mW in shift;
                                  top 176.6 mW with 1.12% drop, 51.5 mW with 0.56% in shift
 ================================ ===========================================================================

@@ -50,7 +50,9 @@ Quadrant ports
 --------------
 
 Every quadrant input goes straight to a register, and every output comes straight from a register.
-The top drives the inputs from registers and registers the outputs at once.
+The top drives the inputs from registers and takes every output into a register in the cycle it arrives.
+In release 1.4 ``evt_credit`` also reaches the register of the dispatcher's credit count directly,
+through its adder.
 
 ===================== ====== ======= ==========================================================
 port                  dir    width   meaning
@@ -88,9 +90,10 @@ Sensor lanes
 ------------
 
 A lane word is taken in every ``clk_sensor`` cycle where ``laneL_valid`` is high. There is no
-backpressure. A word that finds the lane FIFO full, or arrives while the core is in reset or clearing its
-SRAMs and the FIFO is full, is dropped and counted. The word format is in the specification, section Group
-event word.
+backpressure. A word that finds the lane FIFO full is dropped and counted, and so is every word sampled
+while the core is in reset, until the lanes see its release (section Requests that meet). Words in a FIFO
+when a core reset begins are flushed and not counted. The word format is in the specification, section
+Group event word.
 
 Stream
 ------
@@ -123,9 +126,11 @@ Register port
 A request is a rising ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` held stable until
 ``reg_ack`` rises. Outside a core reset and the SRAM clear that follows it, ``reg_ack`` rises at the third
 ``clk_reg`` edge after the one that takes the request. ``reg_ack`` then stays high, with ``reg_rdata``
-valid for a read, until ``reg_req`` falls, and falls within 4 ``clk_reg`` cycles after it. The next request
-may rise once ``reg_ack`` is low. An unmapped address reads 0 and ignores writes. The port reacts to the
-level of ``reg_req``, so a request still high when a register reset ends is served again.
+valid for a read, until ``reg_req`` falls, and falls within 4 ``clk_reg`` cycles after it. For a write
+``reg_rdata`` has no meaning (in release 1.4 it is unknown in a four-state simulation until the first read
+after power-up). The next request may rise once ``reg_ack`` is low. An unmapped address reads 0 and ignores
+writes. The port reacts to the level of ``reg_req``, so a request still high when a register reset ends is
+served again.
 
 ======== ================= ====== ========== ==============================================================
 address  name              access reset      meaning
@@ -195,16 +200,25 @@ lane word in the first cycle after a sensor  ignored for the first three ``clk_s
 reset                                        release, accepted from the fourth
 register request in the first cycle after    served normally, after the synchronizer's two cycles
 a register reset
-lane word after a core reset                 dropped and counted until the lanes see the release, which is
-                                             at most 7 ``clk_core`` cycles and then 3 to 4 ``clk_sensor``
-                                             cycles after ``rst_core_n`` rises, for a reset held at least
-                                             4 ``clk_sensor`` cycles. The first word taken is the one
-                                             sampled at the third ``clk_sensor`` edge after ``clk_core``
-                                             edge 7 of the release, or at the fourth when its synchronizer
-                                             misses the first edge. Later words wait in the FIFO until the
-                                             SRAM clear ends, then are dispatched, and are dropped and
-                                             counted only when the FIFO is full
+lane word after a core reset                 dropped and counted from the word sampled at the first
+                                             ``clk_sensor`` edge after ``rst_core_n`` falls until the lanes
+                                             see the release, for a reset of any length. When the pin falls
+                                             within the setup and hold window of a ``clk_sensor`` edge, the
+                                             word sampled at that edge may be flushed instead. The lanes see
+                                             the release at most 7 ``clk_core`` cycles and then 3 to 4
+                                             ``clk_sensor`` cycles after ``rst_core_n`` rises. The first word
+                                             taken is the one sampled at the third ``clk_sensor`` edge after
+                                             ``clk_core`` edge 7 of the release, or at the fourth when its
+                                             synchronizer misses the first edge. Later words wait in the FIFO
+                                             until the SRAM clear ends, then are dispatched, and are dropped
+                                             and counted only when the FIFO is full
 register request during a core reset         acknowledged after the core's SRAM clear ends
+register request in flight when a core       done once if the port has taken the core's done level (up to
+reset begins                                 one ``clk_reg`` cycle after the access), else served again after
+                                             the SRAM clear and acknowledged then. A read returns the
+                                             register's value at its access in the first case and after the
+                                             clear in the second. A setting written in the first case is
+                                             then returned to its reset value by the reset
 stream after a core reset                    ``m_axis_tvalid`` low until the first frame's window 0 is
                                              assembled
 clear of a drop count and a drop on that     order free within a window: a word dropped in the 4
@@ -235,3 +249,7 @@ reset, or in the first cycle after one       held over the reset is served again
 second clear of one lane while the first is  merged with the first, so up to 6 words dropped between them may
 still in its request phase                   remain counted; the register port's timing never allows it
 =========================================== ================================================================
+
+The rows on a lane word after a core reset and on a register request in flight when a core reset begins
+hold from release 1.4. In releases 1.0 to 1.3 a core reset loses the words of its first ``clk_sensor``
+cycles without a count, and a read done once returns 0, defects that the README lists.

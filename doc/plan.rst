@@ -96,10 +96,11 @@ update in [31:16]. Two cells share a regfile word, the even group in [31:0] of t
 address is ``{row[6:3], group[3:1]}``.
 
 The decayed count of a cell is ``count >> min(elapsed, 16)``, where ``elapsed = (epoch_now - epoch) mod
-65536``. An event writes ``min(decayed + filtered, 65535)`` with the current epoch. An export read writes
-the decayed count back with the current epoch, so that a cell that nobody touches never holds an epoch
-older than one frame. The top exports every cell once a frame, and a frame takes far less than the 65,536
-epochs of a wrap (see Budgets).
+65536``. An event writes ``min(decayed + filtered, 65535)`` with the current epoch. A pass over the map
+writes every cell's decayed count back with the current epoch. The export of each frame is such a pass,
+and while frames stop, as under a held stream, the quadrant makes a silent pass of its own (section
+Pooled-map pipeline and export). A cell that nobody touches therefore never holds an epoch older than
+32,780 epochs, far from the 65,536 of a wrap (see Budgets, Epoch wrap).
 
 Decay lanes and patch pixels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -181,7 +182,9 @@ Event pipeline
 
 The quadrant holds an input queue of four events. The top keeps a credit count for it, starts at zero,
 and sends an event only with a credit. The quadrant returns one credit a cycle on ``evt_credit`` for each
-queue entry it frees, and four in its first cycles after the SRAM clear.
+queue entry it frees, and four in its first cycles after the SRAM clear. ``evt_credit`` comes from a
+register set by the issue that frees the entry, and an event that finds the queue empty is issued in the
+cycle after the quadrant's input register takes it.
 
 The queue issues one event a cycle to the time-surface bank of its row, ``row[1:0]``. An event to the same
 bank as the event issued in the previous cycle waits one cycle. An issued event reads its word, the filter
@@ -220,6 +223,14 @@ same word.
 that no event uses. After waiting 256 cycles, the export takes one read slot in eight until it ends, and
 the event queue waits in that cycle. Each export word is sent on ``map_data`` as two decayed counts, and
 written back as described under Pooled map.
+
+The quadrant keeps bit 14 of the epoch at which its last pass began, and after a reset it counts as if a
+pass had begun at epoch 0. Once that bit of the epoch has changed twice since the start, 16,385 to 32,768
+epochs later, and no pass runs, it starts a silent pass. A silent pass reads, decays and writes back all 128 words exactly as an
+export does, in the same slots, but sends nothing on ``map_valid``. A ``map_req`` during a silent pass ends
+it and starts an export from word 0, which sends all 128 words. The passes need the regfile's read port,
+which belongs to the BIST controller in BIST mode, so a silent pass that falls due there waits without
+reading until the next reset.
 
 Window readout
 ~~~~~~~~~~~~~~
@@ -261,11 +272,22 @@ with Gray pointers, and the dispatcher holds each lane's head word in a register
 holds 17 words while its quadrant takes none. A word that finds its FIFO full is dropped and counted in
 ``DROP_COUNT_L``. The
 dispatcher has one round-robin arbiter for each quadrant over the four lane heads, and sends at most one
-event a cycle to each quadrant when it holds a credit for it. A lane head waits while its quadrant has no
-credit or the arbiter serves another lane. A lane word is written into its FIFO at the ``clk_sensor`` edge
-after the one that samples it, and is issued to its bank at the earliest in the ``clk_core`` cycle that
-starts at the fifth ``clk_core`` edge after that write. It is issued later while its FIFO, the arbiter,
+event a cycle to each quadrant when it holds a credit for it. Its credit count for a quadrant takes
+``evt_credit`` from the quadrant's pin through its adder, with no register between, so the credit loop is
+four cycles (see Budgets, Throughput). A lane head waits while its quadrant has no credit or the arbiter
+serves another lane. A lane word is written into its FIFO at the ``clk_sensor`` edge after the one that
+samples it, and is issued to its bank at the earliest in the ``clk_core`` cycle that starts at the fifth
+``clk_core`` edge after that write. It is issued later while its FIFO, the arbiter,
 its quadrant's credits or input queue, its bank, a readout or an export holds it back.
+
+A writer writes only while it sees the core ready, through a synchronized ready flag that the core raises
+once it has seen the writer closed after a reset. A core reset also reaches the writers through a reset
+synchronizer of their own on ``clk_sensor``, which asserts with ``rst_core_n``. The writers close at the
+first ``clk_sensor`` edge after the pin falls, and from then on every word is dropped and counted, however
+short the reset. A lost-core flag, set while that synchronizer holds the writers in reset, then keeps each
+writer closed until the synchronized ready flag has fallen, so that the writer cannot reopen on an old or
+still crossing flag before the core has flushed the FIFO. The writer opens again on the flag that the core
+raises early in the SRAM clear. The interface, section Requests that meet, gives the timing.
 
 Register port
 ~~~~~~~~~~~~~
@@ -273,6 +295,11 @@ Register port
 The register port is a four-phase request and acknowledge handshake on ``clk_reg``. The request crosses to
 ``clk_core`` through a two-stage synchronizer, the register file in the core domain performs the access,
 and the acknowledge crosses back. A register write has taken effect in the core when ``reg_ack`` rises.
+
+A read's data is held in a register of the register file that has no reset and changes only at a read's
+access, and the port takes it with the done level. A read whose done level has reached the port's
+synchronizer when a core reset begins therefore still returns the register's value at its access. One
+whose done level has not is served again after the SRAM clear and returns the value then.
 
 Drop count clear
 ~~~~~~~~~~~~~~~~
@@ -387,7 +414,8 @@ asynchronously cleared flops outside the scan chains. Logic uses synchronous res
 mode a reset pin held low for any time, even between two edges of its clock, resets its whole domain,
 since the synchronizer then holds the domain in reset for two more edges. In test mode the synchronizer
 output follows the raw reset input. The quadrant's ``rst_n`` is driven by a register of the top from the
-core reset.
+core reset. The lane writers take the core reset through a second synchronizer of the same kind on
+``clk_sensor``.
 
 ============== ================================================================================
 reset alone    effect
@@ -395,12 +423,13 @@ reset alone    effect
 sensor         lane capture and FIFO write sides reset. Every FIFO is flushed, its words are lost
                and not counted. Drop counters cleared. Lane words are ignored until three
                ``clk_sensor`` cycles after release. The core keeps running.
-core           every core register, the quadrants, the time base and the register file go to
-               reset values. FIFOs flushed. The writers drop and count words while the core is in
-               reset and until the lanes see its release, early in the SRAM clear that follows
-               (the interface, section Requests that meet). Later words wait in the FIFO and are
-               dropped and counted only when it is full. ``m_axis_tvalid`` is low. A register
-               request waits and is served after the clear.
+core           the core's control registers, the quadrants, the time base and the register file's
+               settings go to reset values. FIFOs flushed. The writers drop and count every word
+               sampled from the first ``clk_sensor`` edge after ``rst_core_n`` falls until the
+               lanes see the release, early in the SRAM clear that follows (the interface, section
+               Requests that meet). Later words wait in the FIFO and are dropped and counted only
+               when it is full. ``m_axis_tvalid`` is low. A register request waits and is served
+               after the clear.
 register       the handshake logic resets and ``reg_ack`` falls. A request in flight is dropped,
                although a write that already reached the core stays done. The first request after
                release is served normally.
@@ -459,6 +488,16 @@ capture     1             0           0              ``phase0_clk`` to ``phase3_
 shift       1             1           0              the same
 =========== ============= =========== ============== =========================================
 
+``scan_en`` changes between shift and capture only after the phase 3 edge of a shift cycle and before the
+next phase 0 edge, so that all four phases of one shift cycle see the same value. The tester drives it 2.95
+to 3.15 core periods after the rising edge of ``scan_clk`` at the pin, which lags phase 0 inside by the
+forwarding delay. The capture mode's constraints leave ``scan_en`` free and time its change against every
+phase. Phase 0 takes it at its next edge, and phases 1 to 3 take it at their edges of that same next shift
+cycle, by a setup multicycle of 2. The multicycle holds because the hold check stays on the edges of the
+cycle of the change, which the change must miss, so no phase can take it a cycle early. Phase 3's edge is
+the tightest hold and the next phase 0 edge the tightest setup. The partition's capture mode leaves
+``scan_en`` free too, timed within its boundary budget.
+
 Budgets
 -------
 
@@ -470,6 +509,13 @@ takes one event a cycle, so a burst spread over the quadrants leaves each of the
 capacity. The full-rate burst used for throughput and power puts a word on every lane in every
 ``clk_sensor`` cycle, word ``n`` of lane ``L`` for quadrant ``(L + n) mod 4`` with its row in bank
 ``n mod 4``, while all four windows read out.
+
+One event a cycle needs the quadrant's four credits to cover the credit loop. An event sent in cycle 0 sets
+``evt_valid`` at edge 1, the quadrant's input register takes it at edge 2, and an empty queue issues it at
+once and sets ``evt_credit`` at edge 3. The credit count takes ``evt_credit`` through its adder at edge 4,
+and the credit is spent again in cycle 4. The loop is four cycles long, so four credits keep an event in
+every cycle, as long as the banks rotate and no readout or export takes a slot. A fifth cycle in the loop
+would hold a quadrant to four events in five cycles.
 
 Lane FIFO depth
 ~~~~~~~~~~~~~~~
@@ -491,9 +537,17 @@ pixel of age 63 to at most 103, both below the 128 of a wrap.
 Epoch wrap
 ~~~~~~~~~~
 
-An epoch is at least one tick, 256 cycles, so the 16-bit epoch wraps after 16.7 million cycles. A frame
-exports every cell, and takes at most about 4 x (256 + 8 x 128) cycles of exports plus its readouts, well
-under 20,000 cycles.
+An epoch is at least one tick, 256 cycles, so the 16-bit epoch wraps after 16.7 million cycles. The
+elapsed count of a cell is right while its last write lies fewer than 65,536 epochs back. Bit 14 of the
+epoch changes every 16,384 epochs, so its second change after a pass began, and with it the next pass,
+comes at most 32,768 epochs later. A pass writes its last word at most 256 + 8 x 128 = 1,280
+cycles after it begins, plus the five cycles of the update pipeline. Those 1,285 cycles hold at most six
+epoch changes at the shortest epoch of 256 cycles. Every pass that runs to its end writes every cell. Only
+a silent pass can be cut short, by a ``map_req`` that arrives while it runs and restarts it as an export,
+which takes up to six epochs more. Two writes of a cell by passes therefore lie at most 32,768 + 6 + 6 =
+32,780 epochs apart, and an event or a pass that meets the cell sees an elapsed count of at most 32,780,
+about half the wrap. While frames run, each frame's export is a pass, and a frame takes at most about
+4 x (256 + 8 x 128) cycles of exports plus its readouts, well under 20,000 cycles.
 
 Floorplan
 ~~~~~~~~~
@@ -733,9 +787,10 @@ Spare cells: a base for metal-only changes
 Release 1.4 is the 1.1 GHz grade laid out again with groups of spare cells at both levels, so that a later
 fix of a few gates and registers can be made in the metal layers alone. The levels are ``quadrant_spare``
 and ``lamprey_spare``, whose modules are still ``quadrant`` and ``lamprey``, and their sign-off
-configurations are ``quadrant-spare`` and ``lamprey-spare``. The grade's RTL copy, constraints, outlines,
-pins, SRAMs and grid are unchanged, and its limits apply. The layout flow adds the spares, and no RTL holds
-them.
+configurations are ``quadrant-spare`` and ``lamprey-spare``. The grade's outlines, pins, SRAMs and grid are
+unchanged, and its limits apply. The RTL is the grade's copy with the mends listed under Mends below, and
+the constraints are the grade's with the timing of ``scan_en`` listed there. The layout flow adds the
+spares, and no RTL holds them.
 
 Spare group
 ~~~~~~~~~~~
@@ -915,3 +970,30 @@ neighbour of every net at its worst moment at once. It is reported as a bound an
 design of this density meets it (release 1.3's partition reads -30.7 ps of setup there). Nets over the
 threshold are listed with their capacitances, their largest neighbour and the slacks through them.
 The screen does not analyse glitches, and it does not screen the nets that a later metal-only fix adds.
+
+Mends
+~~~~~
+
+Release 1.4 mends four defects of the grade's RTL, by a patch of its own on the copy of the grade's RTL,
+and times the change of ``scan_en`` between shift and capture. The rules in the table hold from release
+1.4, and the sections named in it state them. Releases 1.0 to 1.3 keep the defects, which the README
+lists.
+
+=================== ================================================ ====================================
+item                rule                                             bench test
+=================== ================================================ ====================================
+credit loop         the credit count takes ``evt_credit`` through    ``lamprey_defects_tb`` test
+                    its adder, a loop of four cycles (Lane FIFOs     ``rate``, and the rate check of
+                    and dispatcher, Throughput)                      each top level
+read data over a    the register file's read data has no reset       ``lamprey_defects_tb`` test
+core reset          (Register port)                                  ``read_reset``
+pooled map across   a silent pass once bit 14 of the epoch has       ``quadrant_wrap_tb`` test ``wrap``
+the epoch wrap      changed twice since the last pass began
+                    (Pooled-map pipeline and export, Epoch wrap)
+lane words at a     the writers close at the first ``clk_sensor``    ``lamprey_defects_tb`` test
+core reset          edge after ``rst_core_n`` falls and stay closed  ``lane_reset`` and ``lane_reset_short``
+                    until the core's ready flag has fallen (Lane
+                    FIFOs and dispatcher, Resets)
+``scan_en`` between changed 2.95 to 3.15 core periods after the      none; sign-off timing of the capture
+shift and capture   ``scan_clk`` edge, timed in capture (Test)       mode at both levels
+=================== ================================================ ====================================
