@@ -76,19 +76,20 @@ lamprey-spare,bench_burst_start_ns,1879
 lamprey-spare,bench_events_per_us,1000
 lamprey-spare,bench_shift_end_ns,5541
 lamprey-spare,bench_shift_start_ns,79
-lamprey-spare,cell_area_um2,3419.93
+lamprey-spare,cell_area_um2,3456.99
 lamprey-spare,core_area_um2,11275.8
 lamprey-spare,die_area_um2,59198.1
-lamprey-spare,excepted_endpoints,6344
+lamprey-spare,excepted_endpoints,7131
 lamprey-spare,exceptions,25
-lamprey-spare,hold_slack_ns,0.009223
+lamprey-spare,hold_slack_ns,0.008726
 lamprey-spare,max_delays_ns,0.909
+lamprey-spare,multicycles,2
 lamprey-spare,period_ns,0.909
-lamprey-spare,power_mw,176.616
-lamprey-spare,setup_slack_ns,0.07837
-lamprey-spare,synth_cells,16319
-lamprey-spare,timed_endpoints,44756
-lamprey-spare,wire_length_um,219306
+lamprey-spare,power_mw,176.671
+lamprey-spare,setup_slack_ns,0.02916
+lamprey-spare,synth_cells,16251
+lamprey-spare,timed_endpoints,49893
+lamprey-spare,wire_length_um,224672
 quadrant,bench_events_per_kcycle,1000
 quadrant,bench_shift_end_ns,2003.5
 quadrant,bench_shift_start_ns,4.5
@@ -122,15 +123,15 @@ quadrant-1100,wire_length_um,175430
 quadrant-spare,bench_events_per_kcycle,1000
 quadrant-spare,bench_shift_end_ns,1823.2
 quadrant-spare,bench_shift_start_ns,4.1
-quadrant-spare,cell_area_um2,2792.61
+quadrant-spare,cell_area_um2,2822
 quadrant-spare,core_area_um2,10771.9
 quadrant-spare,die_area_um2,11220.8
 quadrant-spare,excepted_endpoints,0
-quadrant-spare,exceptions,12
-quadrant-spare,hold_slack_ns,0.005215
+quadrant-spare,exceptions,11
+quadrant-spare,hold_slack_ns,0.011912
 quadrant-spare,period_ns,0.909
-quadrant-spare,power_mw,36.7344
-quadrant-spare,setup_slack_ns,0.049448
-quadrant-spare,synth_cells,16129
-quadrant-spare,timed_endpoints,31409
-quadrant-spare,wire_length_um,177714
+quadrant-spare,power_mw,36.7239
+quadrant-spare,setup_slack_ns,0.057872
+quadrant-spare,synth_cells,16188
+quadrant-spare,timed_endpoints,34960
+quadrant-spare,wire_length_um,169031
