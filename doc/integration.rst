@@ -501,16 +501,16 @@ here come from the layouts of the run record Release 1.4: spare base.
 ================================ ===========================================================================
 item                             differs from release 1.3
 ================================ ===========================================================================
-spare cells                      17 groups of 12 cells in the partition and 19 at the top, named
+spare cells                      16 groups of 12 cells in the partition and 20 at the top, named
                                  ``spare_gNN_KIND_K`` and ``spare_gNN_tie``, every input on the group's
                                  tie net ``spare_gNN_low``, outputs open, placed fixed
-scan                             the spare flops, 34 a partition and 38 at the top, are the only scan
-                                 flops on no chain; chains as the grade's
+scan                             the spare flops, 32 a partition and 40 at the top, are the only scan
+                                 flops on no chain; the top's own chains hold 1,271 or 1,272 flops
 behaviour                        the four mends of the specification, section Spare cells: a base for
                                  metal-only changes, subsection Mends
 ``scan_en``                      driven 2.95 to 3.15 ns after the ``scan_clk`` edge (section Test)
-power in the burst and in shift  partition 36.73 mW with 0.24% drop, 9.12 mW in shift;
-                                 top 176.6 mW with 1.12% drop, 51.5 mW with 0.56% in shift
+power in the burst and in shift  partition 36.72 mW with 0.24% drop, 9.14 mW in shift;
+                                 top 176.7 mW with 1.12% drop, 51.5 mW with 0.40% in shift
 ================================ ===========================================================================
 
 A metal-only fix takes its cells from the nearest group and changes only layers from V1 up, as the

@@ -906,8 +906,8 @@ Cell counts and utilization
 Every figure that is compared with the specification's cell estimates counts the design's cells without the
 spares, and the spares are given apart. Utilization in the partition's fixed outline counts them, because
 they occupy rows, and must stay in the band of 56 +- 3%. Release 1.3 filled 58.1% of the area outside the
-macros. The 17 groups add about 26 um2, half a point of the 4,873 um2 of core outside the macros (10,772 -
-5,899 um2), which gives about 58.6%, inside the band.
+macros. Sixteen groups add about 25 um2, half a point of the 4,873 um2 of core outside the macros (10,772 -
+5,899 um2), which gives about 58.6%, inside the band. With the mends release 1.4 fills 58.8%.
 
 Budget
 ~~~~~~

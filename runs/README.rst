@@ -24,7 +24,9 @@ grade's first layouts of ``quadrant_1100`` (q-1100) and ``lamprey_1100`` (l-1100
 whole sign-off of both levels with the grade's RTL patch, which recorded their figures. Run 19 is the
 release 1.3 run from a fresh clone of 18c48bb. Run 20 is the spare levels' final layouts
 ``quadrant_spare`` (q-spare) and ``lamprey_spare`` (l-spare), with the flow's own slacks, and run 21 their
-whole sign-off outside a release, which recorded their figures. Run 4's slacks come from the flow's own report, which put the top's setup 11 ps and
+whole sign-off outside a release, which recorded their figures. Run 22 is the spare levels laid out
+again with the mends, with the flow's own slacks, and run 23 their whole sign-off, which recorded their
+figures. Run 4's slacks come from the flow's own report, which put the top's setup 11 ps and
 its hold 2 ps below sign-off's.
 
 === ========== ======== ================ ======== ======== ====== ======== ===== ============ ======================================
@@ -76,4 +78,8 @@ run level      commit   stage reached    WNS (ps) TNS (ps) hold   overflow DRC  
 20  l-spare    c3849f0  route, GDS       \+67     0        \+11            0                  Release 1.4: spare base
 21  q-spare    c3849f0  whole sign-off   \+49     0        \+5.2           0     2,793        Release 1.4: spare base
 21  l-spare    c3849f0  whole sign-off   \+78     0        \+9.2           0     3,420        Release 1.4: spare base
+22  q-spare    aa53670  route, GDS       \+55     0        \+11            0                  Release 1.4: mends
+22  l-spare    aa53670  route, GDS       \+60     0        \+11            0                  Release 1.4: mends
+23  q-spare    aa53670  whole sign-off   \+58     0        \+12            0     2,822        Release 1.4: mends
+23  l-spare    aa53670  whole sign-off   \+29     0        \+8.7           0     3,457        Release 1.4: mends
 === ========== ======== ================ ======== ======== ====== ======== ===== ============ ======================================
