@@ -382,6 +382,7 @@ RATE_DESIGN = $(XCHECK_DESIGN)
 DEFECTS_DESIGN = designs/$(SPARE_TOP).json
 DEFECTS_PARTITION_DESIGN = designs/$(SPARE_PARTITION).json
 DEFECTS_RUNS := rate read_reset lane_reset lane_reset_short
+DEFECTS_PARTITION_RUNS := wrap schedule
 design_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 top_bench = timeout 300 $(SIM) $(SIM_FLAGS) $(SIM_LIBRARY_FLAGS) --top lamprey_defects_tb $(sort $(wildcard models/*.sv)) \
   $(call design_files,$(1)) spare/tb/lamprey_defects_tb.sv
@@ -406,14 +407,16 @@ defects-bench:
 	    failed=$$((failed + 1)); echo "FAIL defects $$run ($$log)"; grep -m 3 -E 'MISMATCH|FAIL|rror' $$log | sed 's/^/  /'; \
 	  fi; \
 	done; \
-	log=$(CHECKS)/defects_bench/wrap.log; \
-	if timeout 300 $(SIM) $(SIM_FLAGS) --top quadrant_wrap_tb $(sort $(wildcard models/*.sv)) \
-	  $(call design_files,$(DEFECTS_PARTITION_DESIGN)) \
-	  spare/tb/quadrant_wrap_tb.sv +test=wrap > $$log 2>&1 && grep -qx 'BENCH PASS' $$log; then \
-	  echo "PASS defects wrap"; \
-	else \
-	  failed=$$((failed + 1)); echo "FAIL defects wrap ($$log)"; grep -m 3 -E 'MISMATCH|FAIL|rror' $$log | sed 's/^/  /'; \
-	fi; \
+	for run in $(DEFECTS_PARTITION_RUNS); do \
+	  log=$(CHECKS)/defects_bench/$$run.log; \
+	  if timeout 300 $(SIM) $(SIM_FLAGS) --top quadrant_wrap_tb $(sort $(wildcard models/*.sv)) \
+	    $(call design_files,$(DEFECTS_PARTITION_DESIGN)) \
+	    spare/tb/quadrant_wrap_tb.sv +test=$$run > $$log 2>&1 && grep -qx 'BENCH PASS' $$log; then \
+	    echo "PASS defects $$run"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL defects $$run ($$log)"; grep -m 3 -E 'MISMATCH|FAIL|rror' $$log | sed 's/^/  /'; \
+	  fi; \
+	done; \
 	[ $$failed -eq 0 ]
 
 # spare groups of both levels against the stitch stage's lists, and the hand-off lists of the spare cells

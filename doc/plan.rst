@@ -987,7 +987,7 @@ credit loop         the credit count takes ``evt_credit`` through    ``lamprey_d
                     and dispatcher, Throughput)                      each top level
 read data over a    the register file's read data has no reset       ``lamprey_defects_tb`` test
 core reset          (Register port)                                  ``read_reset``
-pooled map across   a silent pass once bit 14 of the epoch has       ``quadrant_wrap_tb`` test ``wrap``
+pooled map across   a silent pass once bit 14 of the epoch has       ``quadrant_wrap_tb`` tests ``wrap`` and ``schedule``
 the epoch wrap      changed twice since the last pass began
                     (Pooled-map pipeline and export, Epoch wrap)
 lane words at a     the writers close at the first ``clk_sensor``    ``lamprey_defects_tb`` test

@@ -62,6 +62,7 @@ test                    grade (release 1.3)                         spare levels
 ``lane_reset``          2 or 3 words lost at each of 12 resets      none lost
 ``lane_reset_short``    every one of 1,600 rounds loses 2 to 5      none lost
 ``wrap``                cell (2, 5) reads 20 after 65,540 epochs    0
+``schedule``            no silent pass                              every pass at its epoch
 ======================= =========================================== =============================
 
 The rate check reads 800.2 events a kcycle with 744 drops on releases 1.0, 1.1, 1.2 and 1.3 alike.
@@ -70,6 +71,14 @@ when the synchronized ready flag was high at the fall, and a short reset that me
 crossing let one word be written and flushed. The test sweeps a short second reset over 40 core cycles
 after a release in 0.1 ns steps, and lost a word in 19 of 1,600 rounds on that patch. The flag now sets
 whenever the lanes' reset is asserted.
+
+The spare partition's whole run left two control mutants of the silent pass alive, 96 (the pass start's
+first term inverted) and 105 (the stored bit 14 held at 0). Neither changes a count within the locked
+partition bench's runs, and ``wrap`` passes on both, since any pass within the wrap writes the cells back.
+The test ``schedule`` checks the epoch at which every silent pass starts against the rule, after an
+export at epoch 20,000, from a reset and after an export at epoch 32,767, and that no silent pass sends a
+word. It fails on both mutants (passes from 32,768 and 65,536 where 49,152 and 81,920 are due) and on the
+grade, and passes on the spare copy.
 
 Sign-off would not take the benches as extra benches: it runs every bench at the first clock's period,
 where four lanes at 4 ns bring only 0.909 words a core cycle, and a bench of it may not look inside the

@@ -270,10 +270,209 @@ module quadrant_wrap_tb;
     check(seen[held_cell] == 8, $sformatf("held cell reads %0d after one new event", seen[held_cell]));
   endtask
 
+  // map passes seen at the regfile's read port, which only the passes use while no event is sent
+  bit watching = 1'b0;
+  bit pass_open = 1'b0;
+  bit pass_silent = 1'b0;
+  int pass_next = 0;
+  longint pass_epoch = 0;
+  int writeback_wait = 0;
+  longint writeback_epoch = 0;
+  logic [15:0] epoch_last = '0;
+  int epoch_age = 0;
+  longint silent_starts [$];
+  int cut_words [$];
+  int exports_done = 0;
+  int stray_words = 0;
+
+  // the step task moves epoch_now at the clock edge, ahead of time_epoch, so go by time_epoch
+  function automatic longint epoch_seen();
+    bit [15:0] lag;
+    lag = epoch_now[15:0] - time_epoch;
+    return epoch_now - longint'(lag);
+  endfunction
+
+  function automatic void check_writeback(longint first);
+    longint span;
+    int bad;
+    int bad_cell;
+    bit [31:0] bad_value;
+    span = epoch_seen() - first;
+    bad = 0;
+    for (int index = 0; index < CELLS; index++) begin
+      bit [63:0] word;
+      bit [31:0] value;
+      bit [15:0] age;
+      word = regfile_word(index / 2);
+      value = word[32 * (index % 2) +: 32];
+      age = value[31:16] - first[15:0];
+      if (age > span || value[15:0] != decayed(index)) begin
+        if (bad == 0) begin
+          bad_cell = index;
+          bad_value = value;
+        end
+        bad++;
+      end
+    end
+    check(bad == 0, $sformatf("pass from epoch %0d left %0d cells unwritten, cell (%0d, %0d) holds 0x%08h", first,
+                              bad, bad_cell / 16, bad_cell % 16, bad_value));
+  endfunction
+
+  always @(posedge clk) begin
+    int address;
+    epoch_age++;
+    if (time_epoch != epoch_last) begin
+      epoch_last = time_epoch;
+      epoch_age = 0;
+    end
+    if (watching && map_valid_q && !exporting) begin
+      stray_words++;
+    end
+
+    if (writeback_wait > 0) begin
+      writeback_wait--;
+      if (writeback_wait == 0) begin
+        check_writeback(writeback_epoch);
+      end
+    end
+
+    // a read of word 0 starts a pass, silent unless the bench has asked for an export
+    if (watching && rst_n && dut.u_pool_map.u_regfile.read_enable && !dut.u_pool_map.u_regfile.bist_busy) begin
+      address = dut.u_pool_map.u_regfile.read_addr;
+      if (address == 0) begin
+        if (pass_open && pass_silent && exporting) begin
+          cut_words.push_back(pass_next);
+          $display("[%0d] %s: export from word 0 after %0d words of the silent pass", cycle, test_name, pass_next);
+        end else if (pass_open) begin
+          fail($sformatf("pass from epoch %0d started again after %0d words", pass_epoch, pass_next));
+        end
+        pass_open = 1'b1;
+        pass_silent = !exporting;
+        pass_epoch = epoch_seen();
+        if (pass_silent) begin
+          silent_starts.push_back(pass_epoch);
+          $display("[%0d] %s: silent pass from epoch %0d, %0d cycles after the epoch changed", cycle, test_name,
+                   pass_epoch, epoch_age);
+        end
+      end else if (!pass_open || address != pass_next) begin
+        fail($sformatf("read of word %0d, expected %0s", address,
+                       pass_open ? $sformatf("word %0d", pass_next) : "none"));
+      end
+      pass_next = address + 1;
+      if (address == MAP_WORDS - 1) begin
+        pass_open = 1'b0;
+        exports_done += pass_silent ? 0 : 1;
+        writeback_wait = 8;
+        writeback_epoch = pass_epoch;
+      end
+    end
+  end
+
+  function automatic string epoch_list(longint epochs [$]);
+    string text;
+    text = epochs.size() == 0 ? "none" : "";
+    foreach (epochs[n]) begin
+      text = {text, n == 0 ? "" : " ", $sformatf("%0d", epochs[n])};
+    end
+    return text;
+  endfunction
+
+  function automatic void check_schedule(string what, longint expected [$]);
+    $display("[%0d] %s: %s: silent passes from epochs %s", cycle, test_name, what, epoch_list(silent_starts));
+    check(epoch_list(silent_starts) == epoch_list(expected),
+          $sformatf("%s: silent passes from epochs %s, expected %s", what, epoch_list(silent_starts),
+                    epoch_list(expected)));
+    check(stray_words == 0, $sformatf("%s: %0d map words sent outside exports", what, stray_words));
+    check(!pass_open, $sformatf("%s: pass from epoch %0d still open at epoch %0d", what, pass_epoch, epoch_now));
+  endfunction
+
+  // the epoch restarts from 0 with the reset, as the top's does
+  task automatic restart_quadrant();
+    longint start;
+    rst_n <= 1'b0;
+    time_epoch <= '0;
+    repeat (8) @(posedge clk);
+    credits = 0;
+    epoch_now = 0;
+    for (int index = 0; index < CELLS; index++) begin
+      cell_count[index] = 0;
+      cell_epoch[index] = 0;
+    end
+    silent_starts.delete();
+    cut_words.delete();
+    exports_done = 0;
+    stray_words = 0;
+    pass_open = 1'b0;
+
+    rst_n <= 1'b1;
+    start = cycle;
+    while (credits < QUEUE_DEPTH && cycle - start < 2000) begin
+      @(posedge clk);
+    end
+    check(credits == QUEUE_DEPTH, $sformatf("%0d credits after the SRAM clear", credits));
+  endtask
+
+  task automatic step_to(longint epoch, int spacing);
+    step_epochs(epoch - epoch_now, spacing);
+  endtask
+
+  task automatic run_schedule();
+    int spacing;
+    int seen [CELLS];
+    longint expected [$];
+    bit stepped;
+    spacing = 4;
+    void'($value$plusargs("epoch_cycles=%d", spacing));
+    watchdog_cycles = 50000 + 240000 * (spacing + 1);
+    watching = 1'b1;
+
+    // bit 14 is 1 at the export, so it changes at 32,768 and 49,152, and again at 65,536 and 81,920
+    restart_quadrant();
+    step_to(20000, spacing);
+    export_map("export at epoch 20000", seen);
+    check(exports_done == 1, $sformatf("export at epoch 20000: %0d whole exports, expected 1", exports_done));
+    step_to(90000, spacing);
+    expected = {49152, 81920};
+    check_schedule("export at epoch 20000", expected);
+
+    // no export from reset, so passes fall due at 32,768, 65,536 and 98,304, and an export cuts the second
+    restart_quadrant();
+    stepped = 1'b0;
+    fork
+      begin
+        step_to(100000, spacing);
+        stepped = 1'b1;
+      end
+      begin
+        while (!stepped && !(silent_starts.size() == 2 && pass_open && pass_silent && pass_next >= 40)) begin
+          @(posedge clk);
+        end
+        if (!stepped) begin
+          export_map("export 40 words into the silent pass", seen);
+        end
+      end
+    join
+    expected = {32768, 65536, 98304};
+    check_schedule("no export from reset", expected);
+    check(cut_words.size() == 1, $sformatf("no export from reset: %0d silent passes cut short, expected 1",
+                                           cut_words.size()));
+    check(exports_done == 1, $sformatf("no export from reset: %0d whole exports, expected 1", exports_done));
+
+    // an export one epoch ahead of the silent pass takes bit 14 as 1, which puts the pass off to 49,152
+    restart_quadrant();
+    step_to(32767, spacing);
+    export_map("export at epoch 32767", seen);
+    step_to(50000, spacing);
+    expected = {49152};
+    check_schedule("export at epoch 32767", expected);
+    watching = 1'b0;
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "wrap": run_wrap();
+      "schedule": run_schedule();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (checks == 0) begin
