@@ -450,8 +450,8 @@ subsection Mends) were reviewed after their patch and benches had been written. 
 changes and both spare levels' capture constraints were read against the specification, the interface and
 the sign-off configuration. The spare levels' own benches and the locked top bench's runs ``reset_core``
 and ``workload`` were run on the spare RTL copy at 1.0 and 0.909 ns, and the cases below that quote
-figures were also run in variants of the spare benches that the project does not keep. No layout, timing
-report or sign-off run of the mended RTL was read.
+figures were also run in variants of the spare benches that the project does not keep. The layouts and
+sign-off runs that followed, which settle M1, M5, M6 and M7, are in the run record Release 1.4: mends.
 
 ==== ============================================ ======== ============================================ ==========================================
 case failing case                                 severity fix                                          covered by
@@ -513,19 +513,19 @@ M5   The spare top's sign-off configuration took  medium   Each top's configurat
      Found by reading the configuration and the
      check's rule, and seen in the spare top's
      early run.
-M6   Mend 1 takes the partition's ``evt_credit``  medium   None needed in the RTL if the layout closes  sign-off timing of both spare levels in
-     pin through the top's wiring and the credit           them. The boundary path must stay inside     func and bist, and the flat timing check
-     adder into the credit count, with no                  the top's 300 ps share.
+M6   Mend 1 takes the partition's ``evt_credit``  medium   None needed in the RTL: the spare levels'    sign-off timing of both spare levels in
+     pin through the top's wiring and the credit           whole runs time both paths, and the top met  func and bist, and the flat timing check
+     adder into the credit count, with no                  setup by +70.9 ps in func at SS.             (+55.3 ps)
      register between, and mend 4 adds a
      synchronizer whose output reaches two flags
      in each of four FIFOs. Neither path was
      timed for this review.
-M7   No simulation switches ``scan_en`` between   low      None. The partition's capture constraints    sign-off timing of the capture mode at both
-     shift and capture. The hold at the phase 3            time ``scan_en`` only within its boundary    levels, and the flat timing check
-     edge rests on 0.1 core period (91 ps at               budget, so the protocol is held at the top
-     0.909 ns) plus the ``scan_en`` tree's                 and in flat timing alone.
-     shortest delay, against the offset of the
-     forwarded clock.
+M7   No simulation switches ``scan_en`` between   low      None. The window of 2.95 to 3.15 core        sign-off timing of the capture mode at
+     shift and capture. The hold at the phase 3            periods leaves +29.2 ps of setup into        both levels, and the flat timing check
+     edge and the setup at the next phase 0 edge           partition 0 at SS and +93.4 ps of hold into
+     rest on the tester's window against the               partition 3 at FF.
+     forwarded clock's delay and the ``scan_en``
+     tree.
 ==== ============================================ ======== ============================================ ==========================================
 
 These cases were worked through the patch without a fault:
