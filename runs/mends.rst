@@ -183,6 +183,14 @@ figures (partition utilization 58.8%, SLVT 2.2% and 2.0%, chains of 440 to 441 a
 rate check, the four-state check, the stream, write buffer and defect benches, the spare check (16 and 20
 groups, 192 and 240 cells, 1.01% and 1.19%, farthest register 23.7 um) and the coupling screen.
 
+Hand-off
+--------
+
+``make handoff-spare`` wrote both levels' views and spare-cell lists from these layouts, and ``make
+handoff-corners-spare`` read the hand-off constraints at TT and FF against each mode's own. They differ by
+at most 7.7 ps (the top's output hold in func and bist at TT, 67.66 ps against 75.41), and by at most
+0.18 ps to the optimistic side.
+
 What this does not cover
 ------------------------
 
