@@ -26,7 +26,7 @@ release 1.3 run from a fresh clone of 18c48bb. Run 20 is the spare levels' final
 ``quadrant_spare`` (q-spare) and ``lamprey_spare`` (l-spare), with the flow's own slacks, and run 21 their
 whole sign-off outside a release, which recorded their figures. Run 22 is the spare levels laid out
 again with the mends, with the flow's own slacks, and run 23 their whole sign-off, which recorded their
-figures. Run 4's slacks come from the flow's own report, which put the top's setup 11 ps and
+figures. Run 24 is the release 1.4 run from a fresh clone of 9973cc8. Run 4's slacks come from the flow's own report, which put the top's setup 11 ps and
 its hold 2 ps below sign-off's.
 
 === ========== ======== ================ ======== ======== ====== ======== ===== ============ ======================================
@@ -82,4 +82,12 @@ run level      commit   stage reached    WNS (ps) TNS (ps) hold   overflow DRC  
 22  l-spare    aa53670  route, GDS       \+60     0        \+11            0                  Release 1.4: mends
 23  q-spare    aa53670  whole sign-off   \+58     0        \+12            0     2,822        Release 1.4: mends
 23  l-spare    aa53670  whole sign-off   \+29     0        \+8.7           0     3,457        Release 1.4: mends
+24  quadrant   9973cc8  release          \+93     0        \+10   0        0     2,749        Release 1.4
+24  lamprey    9973cc8  release          \+47     0        \+9.3  0        0     3,318        Release 1.4
+24  lamprey    9973cc8  ECO release      \+65     0        \+9.5  0        0     3,346        Release 1.4
+24  compact    9973cc8  release          \+46     0        \+8.4  4        0     3,392        Release 1.4
+24  q-1100     9973cc8  release          \+70     0        \+10   58       0     2,790        Release 1.4
+24  l-1100     9973cc8  release          \+30     0        \+9.6  5        0     3,459        Release 1.4
+24  q-spare    9973cc8  release          \+58     0        \+12            0     2,822        Release 1.4
+24  l-spare    9973cc8  release          \+29     0        \+8.7           0     3,457        Release 1.4
 === ========== ======== ================ ======== ======== ====== ======== ===== ============ ======================================
