@@ -49,9 +49,9 @@ Lane words at a core reset
 Benches
 -------
 
-``spare/tb/lamprey_defects_tb.sv`` and ``spare/tb/quadrant_wrap_tb.sv`` were written from the defect
-reports and the specification, not from the patch. ``make defects-bench`` runs them on a
-release's RTL, taken from its design file. Each test fails on the grade's RTL for the reported cause and
+``spare/tb/lamprey_defects_tb.sv`` and ``spare/tb/quadrant_wrap_tb.sv`` were written from the defects'
+descriptions above and the specification, not from the patch. ``make defects-bench`` runs them on a
+release's RTL, taken from its design file. Each test fails on the grade's RTL for the cause above and
 passes on the spare copy. ``make rate-check`` runs the test ``rate`` as an own check of every top.
 
 ======================= =========================================== =============================
