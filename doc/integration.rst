@@ -190,10 +190,9 @@ of ``scan_clk`` at the pin with ``clk_core`` at 1.0 ns. The pin's edge lags phas
 forwarding delay, so the change reaches the registers after the phase 3 edge of the shift cycle and before
 the next phase 0 edge, and all four phases of a shift cycle see the same value (the specification, section
 Test). The constraints of the capture mode time the window at the grade's 0.909 ns as 2.95 to 3.15 core
-periods. That is conservative for a tester at 1.0 ns, because the hold margin at the phase 3 edge grows
-with the window's distance from that edge and the setup margin at the next phase 0 edge with the distance
-to it, both fractions of the period, while the delays of the forwarded clock and the ``scan_en`` tree stay
-the same. In releases 1.0 to 1.3 the change of ``scan_en`` is not timed.
+periods. At 1.0 ns the setup margin at the next phase 0 edge is about 77 ps larger and the hold margin at
+the phase 3 edge about 5 ps smaller than at the grade's period, where they are +29.2 ps at SS and
++93.4 ps at FF. In releases 1.0 to 1.3 the change of ``scan_en`` is not timed.
 
 Scan chains
 ~~~~~~~~~~~
@@ -496,7 +495,7 @@ Release 1.4
 Release 1.4 is the 1.1 GHz grade laid out again with spare cells, as ``quadrant_spare`` and
 ``lamprey_spare``. Ports, registers, modes, clocks, outline, pins, grid and SRAMs are the grade's, and the
 modules are still ``quadrant`` and ``lamprey``, so its views replace the grade's at the chip. The figures
-here come from the layouts of the run record Release 1.4: spare base.
+here come from the layouts of the run record Release 1.4.
 
 ================================ ===========================================================================
 item                             differs from release 1.3
@@ -517,9 +516,8 @@ A metal-only fix takes its cells from the nearest group and changes only layers 
 specification's section Spare cells: a base for metal-only changes describes. ``make metal-eco`` builds such
 a fix from a change file on a copy of a routed level and compares the base layers of its GDS with the
 level's. The hand-off lists of spare cells (instance, cell, place, orientation and group) are written by
-``make spare-check``. The spare partition misses the coupling screen at the worst-case factors of the nets
-over the threshold, by 13.8 ps of setup and 7.0 ps of hold (``signoff/pending``). What of release 1.4 is
-signed off is in the README.
+``make spare-check``. Both spare levels pass the coupling screen (the README, Status). What of release 1.4
+is signed off is in the README.
 
 Known limits
 ------------
