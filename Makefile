@@ -44,6 +44,7 @@ include tools/compact.mk
 include tools/grade.mk
 include tools/spare.mk
 include tools/metal_eco.mk
+include tools/reopen.mk
 include mk/ci.mk
 include tools/sim.mk
 
@@ -419,13 +420,36 @@ defects-bench:
 	done; \
 	[ $$failed -eq 0 ]
 
+# the lane writers' reopening after core resets swept over the sensor clock's phase, on a release's rtl, with the
+# sensor clock at the rated 4 ns and at 6 ns, over five core periods
+REOPEN_BENCH_DESIGN = designs/$(REOPEN_TOP).json
+REOPEN_RUNS := pulse+sensor_ns=6.0 long+sensor_ns=6.0 pulse+sensor_ns=4.0 long+sensor_ns=4.0
+
+.PHONY: reopen-bench
+reopen-bench:
+	@mkdir -p $(CHECKS)/reopen_bench
+	@failed=0; \
+	for run in $(REOPEN_RUNS); do \
+	  options=$$(echo "+test=$$run" | sed 's/+\([a-z_]*=\)/ +\1/g; s/^+test= /+test=/'); \
+	  log=$(CHECKS)/reopen_bench/$$(echo $$run | tr '+=' '__').log; \
+	  if timeout 300 $(SIM) $(SIM_FLAGS) $(SIM_LIBRARY_FLAGS) --top lane_reopen_tb $(sort $(wildcard models/*.sv)) \
+	    $(call design_files,$(REOPEN_BENCH_DESIGN)) reopen/tb/lane_reopen_tb.sv $$options > $$log 2>&1 \
+	    && grep -qx 'BENCH PASS' $$log; then \
+	    echo "PASS reopen $$run"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL reopen $$run ($$log)"; grep -m 3 -E 'MISMATCH|FAIL|rror' $$log | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
 # spare groups of both levels against the stitch stage's lists, and the hand-off lists of the spare cells
 .PHONY: spare-check
 spare-check:
 	@mkdir -p $(CHECKS)/spare_check
 	@failed=0; for level in $(PARTITION_DIR) $(TOP_DIR); do \
 	  name=$$(basename $$level); \
-	  python3 -B scripts/spare_check.py $$level $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+	  used=; if [ -f $$level/reports/metal_eco.txt ]; then used="--used $$level/reports/metal_eco.txt"; fi; \
+	  python3 -B scripts/spare_check.py $$level $(foreach lef,$(CELL_LEFS),--lef $(lef)) $$used \
 	    --list $(CHECKS)/spare_check/spares_$$name.txt > $(CHECKS)/spare_check/$$name.log 2>&1 || failed=1; \
 	  cat $(CHECKS)/spare_check/$$name.log; \
 	done; [ $$failed -eq 0 ]
@@ -471,14 +495,28 @@ own-checks-grade: grade-rtl
 .PHONY: own-checks-spare coupling-screen-spare
 own-checks-spare: spare-rtl
 	@$(MAKE) --no-print-directory own-checks BENCH_RTL_DIR=$(SPARE_RTL_DIR) \
-	  OWN_CHECKS='$(OWN_CHECKS) xcheck stream-bench write-buffer-bench defects-bench spare-check coupling-screen-spare' \
+	  OWN_CHECKS='$(OWN_CHECKS) xcheck stream-bench write-buffer-bench defects-bench reopen-bench spare-check coupling-screen-spare' \
 	  CHECKS=$(CHECKS)/spare TOP_DIR=$(BUILD)/$(SPARE_TOP) PARTITION_DIR=$(BUILD)/$(SPARE_PARTITION) \
 	  TOP_LEVEL=$(SPARE_TOP) PARTITION_LEVEL=$(SPARE_PARTITION) CORE_PERIOD_NS=0.909 TOP_SRAMS=5 \
-	  XCHECK_DESIGN=designs/$(SPARE_TOP).json XCHECK_DIR=$(CHECKS)/spare/xcheck
+	  XCHECK_DESIGN=designs/$(SPARE_TOP).json XCHECK_DIR=$(CHECKS)/spare/xcheck REOPEN_BENCH_DESIGN=designs/$(SPARE_TOP).json
 
 coupling-screen-spare:
 	@$(MAKE) --no-print-directory coupling-screen COUPLING_LEVEL=$(SPARE_PARTITION)
 	@$(MAKE) --no-print-directory coupling-screen COUPLING_LEVEL=$(SPARE_TOP)
+
+# and on release 1.5's top beside the spare partition, with the reopening bench; the top's constraints and
+# macros are the spare top's
+.PHONY: own-checks-reopen coupling-screen-reopen
+own-checks-reopen: reopen-rtl
+	@$(MAKE) --no-print-directory own-checks BENCH_RTL_DIR=$(REOPEN_RTL_DIR) \
+	  OWN_CHECKS='$(OWN_CHECKS) xcheck stream-bench write-buffer-bench defects-bench reopen-bench spare-check coupling-screen-reopen' \
+	  CHECKS=$(CHECKS)/reopen TOP_DIR=$(REOPEN_BUILD) PARTITION_DIR=$(BUILD)/$(SPARE_PARTITION) \
+	  TOP_LEVEL=$(SPARE_TOP) PARTITION_LEVEL=$(SPARE_PARTITION) CORE_PERIOD_NS=0.909 TOP_SRAMS=5 \
+	  XCHECK_DESIGN=designs/$(REOPEN_TOP).json XCHECK_DIR=$(CHECKS)/reopen/xcheck \
+	  DEFECTS_DESIGN=designs/$(REOPEN_TOP).json REOPEN_BENCH_DESIGN=designs/$(REOPEN_TOP).json
+
+coupling-screen-reopen:
+	@$(MAKE) --no-print-directory coupling-screen COUPLING_LEVEL=$(SPARE_TOP) COUPLING_DIR=$(REOPEN_BUILD)
 
 # base layers of one level's GDS before and after a metal-only ECO, both files and the top cell given by the caller
 .PHONY: base-layers
@@ -503,7 +541,7 @@ COUPLING_DIR = $(BUILD)/$(COUPLING_LEVEL)
 .PHONY: coupling-screen
 coupling-screen:
 	python3 -B scripts/coupling_screen.py --dir $(COUPLING_DIR) --constraints constraints/$(COUPLING_LEVEL) \
-	  --out $(CHECKS)/coupling/$(COUPLING_LEVEL) --libs '$(CELL_LIBS)' \
+	  --out $(CHECKS)/coupling/$(notdir $(COUPLING_DIR)) --libs '$(CELL_LIBS)' \
 	  --macro-libs '$(call macro_libs,$(COUPLING_LEVEL))' --jobs $(CHECK_JOBS)
 
 # the grade's own benches run on an rtl copy, the grade's unless told
@@ -554,7 +592,8 @@ write-buffer-bench:
 	[ $$failed -eq 0 ]
 
 # whole sign-off: both levels of release 1.0 to GDS, the ECO of release 1.1 on the top, the derivative of
-# release 1.2 on the partition, both levels of release 1.3's grade and both spare levels of release 1.4, then the
+# release 1.2 on the partition, both levels of release 1.3's grade, both spare levels of release 1.4 and the
+# metal-only change of release 1.5 on the spare top, then the
 # sign-off command on each, in both power configurations, and the project's own checks on each top. Each partition
 # runs ahead of its top, since the tops find their whole runs under their names.
 # The tops' whole runs go one after the other, because each takes most of the memory, with the shift power runs
@@ -574,6 +613,7 @@ signoff: signoff-layout
 	@$(MAKE) --no-print-directory compact-layout
 	@$(MAKE) --no-print-directory grade-layout
 	@$(MAKE) --no-print-directory spare-layout
+	@$(MAKE) --no-print-directory reopen-layout
 	@rm -rf $(SIGNOFF) && mkdir -p $(SIGNOFF)
 	@{ $(call signoff_step,quadrant,quadrant,$(SIGNOFF_CORES),$(release_option)); echo $$? > $(SIGNOFF)/status.quadrant; } & \
 	{ $(call signoff_step,quadrant_shift,quadrant,2,$(shift_options)); echo $$? > $(SIGNOFF)/status.quadrant_shift; } & \
@@ -614,8 +654,15 @@ signoff: signoff-layout
 	{ $(MAKE) --no-print-directory own-checks-spare > $(SIGNOFF)/own_checks_spare.log 2>&1; \
 	  echo $$? > $(SIGNOFF)/status.own_checks_spare; } & \
 	wait
+	@{ $(call signoff_step,lamprey_reopen,lamprey_reopen,$(SIGNOFF_CORES),$(release_option)); \
+	  echo $$? > $(SIGNOFF)/status.lamprey_reopen; } & \
+	{ $(call signoff_step,lamprey_reopen_shift,lamprey_reopen,3,$(shift_options)); \
+	  echo $$? > $(SIGNOFF)/status.lamprey_reopen_shift; } & \
+	{ $(MAKE) --no-print-directory own-checks-reopen > $(SIGNOFF)/own_checks_reopen.log 2>&1; \
+	  echo $$? > $(SIGNOFF)/status.own_checks_reopen; } & \
+	wait
 	@cat $(SIGNOFF)/own_checks.log $(SIGNOFF)/own_checks_eco.log $(SIGNOFF)/own_checks_compact.log $(SIGNOFF)/own_checks_grade.log \
-	  $(SIGNOFF)/own_checks_spare.log | grep -E '^(PASS|FAIL|[0-9]+ passed)' | sed 's/^/own checks: /'
+	  $(SIGNOFF)/own_checks_spare.log $(SIGNOFF)/own_checks_reopen.log | grep -E '^(PASS|FAIL|[0-9]+ passed)' | sed 's/^/own checks: /'
 	@passed=0; failed=0; \
 	for status in $(SIGNOFF)/status.*; do \
 	  if [ "$$(cat $$status)" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAIL $${status##*.}"; fi; \

@@ -11,7 +11,7 @@ ci_function := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)
 
 ci_levels := grade spare
 ci_steps := lock rtl-copies quadrant-function lamprey-function quadrant-flow quadrant-equivalence \
-  quadrant-early quadrant-floorplan lamprey-synthesis lamprey-early eco-function compact-function \
+  quadrant-early quadrant-floorplan lamprey-synthesis lamprey-early eco-function compact-function reopen-function \
   $(foreach level,$(ci_levels),$(addprefix $(level)-,quadrant-function lamprey-function quadrant-flow \
     quadrant-equivalence quadrant-early quadrant-floorplan lamprey-synthesis lamprey-early))
 
@@ -80,7 +80,7 @@ $(ci_dir)/lamprey-early.result: $(ci_dir)/lamprey-synthesis.result
 
 # the releases' rtl copies are made once, before the steps that read them run side by side
 $(ci_dir)/rtl-copies.result:
-	$(call ci_step,rtl-copies,,$(MAKE) --no-print-directory eco-rtl compact-rtl grade-rtl spare-rtl)
+	$(call ci_step,rtl-copies,,$(MAKE) --no-print-directory eco-rtl compact-rtl grade-rtl spare-rtl reopen-rtl)
 
 # release 1.1: the drop count clear, whose patched rtl and bench are copies that make writes
 $(ci_dir)/eco-function.result: $(ci_dir)/rtl-copies.result
@@ -91,6 +91,24 @@ $(ci_dir)/eco-function.result: $(ci_dir)/rtl-copies.result
 $(ci_dir)/compact-function.result: $(ci_dir)/rtl-copies.result
 	$(call ci_step,compact-function,rtl-copies,signoff run signoff/lamprey_compact.toml -D build=$(BUILD) --only $(ci_function) \
 	  -j $(CI_SIGNOFF_CORES) --out $(ci_dir)/signoff/lamprey_compact)
+
+# release 1.5: the lane writers' reopening, a metal-only change of the spare top, whose rtl copy takes one patch
+# more. Its mutants are nearly the spare top's, so they are left to the whole run here. The reopening bench runs
+# on release 1.5's rtl, where it must pass, and on release 1.4's, where words after the clear must be lost at
+# 6 ns and none at 4 ns, since release 1.4 fails there only on release 1.5's timing of the first word taken.
+ci_reopen_function := lock,design,bench,coverage
+
+$(ci_dir)/reopen-function.result: $(ci_dir)/rtl-copies.result
+	$(call ci_step,reopen-function,rtl-copies,signoff run signoff/$(REOPEN_TOP).toml -D build=$(BUILD) \
+	  --only $(ci_reopen_function) -j $(CI_SIGNOFF_CORES) --out $(ci_dir)/signoff/$(REOPEN_TOP) \
+	  && $(MAKE) --no-print-directory defects-bench reopen-bench DEFECTS_DESIGN=designs/$(REOPEN_TOP).json \
+	    CHECKS=$(ci_dir)/reopen \
+	  && { $(MAKE) --no-print-directory reopen-bench REOPEN_BENCH_DESIGN=designs/$(SPARE_TOP).json \
+	    CHECKS=$(ci_dir)/reopen_1_4 > $(ci_dir)/reopen_1_4.log 2>&1; cat $(ci_dir)/reopen_1_4.log; \
+	    grep -q '^FAIL reopen pulse+sensor_ns=6.0' $(ci_dir)/reopen_1_4.log \
+	    && grep -q 'words sent after the SRAM clear not taken' $(ci_dir)/reopen_1_4/reopen_bench/pulse_sensor_ns_6.0.log \
+	    && ! grep -q 'not taken' $(ci_dir)/reopen_1_4/reopen_bench/pulse_sensor_ns_4.0.log \
+	    && grep -q '^SUMMARY pulse: 384 core resets' $(ci_dir)/reopen_1_4/reopen_bench/pulse_sensor_ns_4.0.log; })
 
 # releases 1.3 and 1.4: the 1.1 GHz grade and its spare levels, each from its own rtl copy, whose benches run
 # at the grade's period, with the flow through global placement of the partition, its equivalence and the

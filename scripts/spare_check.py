@@ -152,6 +152,16 @@ def box(component, masters, units):
     return x0, y0, x0 + width, y0 + height
 
 
+def read_used(path):
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("spares used:"):
+                names = {name.strip() for name in line.split(":", 1)[1].split(",")}
+                if names - {""}:
+                    return names
+    raise LayoutError(f"{path} names no spare used")
+
+
 def some(names):
     names = sorted(names)
     return f" ({', '.join(names[:3])}{', ...' if len(names) > 3 else ''})" if names else ""
@@ -162,6 +172,8 @@ def main():
     parser.add_argument("level", help="the level's build folder, with final.def, final.v and reports/spares.txt")
     parser.add_argument("--lef", action="append", default=[], help="cell LEF files, for pin directions and sizes")
     parser.add_argument("--list", required=True, help="the hand-off list of spare cells to write")
+    parser.add_argument("--used", help="the report of a metal-only change, whose 'spares used' line names the "
+                        "spares that the change wired")
     arguments = parser.parse_args()
 
     level = os.path.basename(os.path.normpath(arguments.level))
@@ -172,6 +184,7 @@ def main():
         masters = read_lefs(arguments.lef)
         design, units, components, nets = read_def(os.path.join(arguments.level, "final.def"))
         listed = read_list(os.path.join(arguments.level, "reports", "spares.txt"))
+        used_spares = read_used(arguments.used) if arguments.used else set()
         modules = netlist.read_modules([os.path.join(arguments.level, "final.v")])
         if design not in modules:
             raise LayoutError(f"{arguments.level}/final.v has no module {design}")
@@ -221,7 +234,7 @@ def main():
             tie = f"spare_g{group}_tie"
             expected = {(tie, pin) for pin in masters[members[tie].master].outputs}
             for name, component in members.items():
-                if name != tie:
+                if name != tie and name not in used_spares:
                     expected |= {(name, pin) for pin in masters[component.master].inputs}
             found = set(nets.get(low, []))
             untied += [f"{instance}/{pin}" for instance, pin in expected - found]
@@ -230,17 +243,28 @@ def main():
                       f"{len(untied)} tie outputs and spare inputs off their group's low net{some(untied)}, "
                       f"{len(strays)} other pins on the low nets{some(strays)}")
 
-        # outputs left open, so spare flops stay off the chains
-        used = [f"{name}/{pin}" for name, component in spares.items() if not name.endswith("_tie")
-                for pin in masters[component.master].outputs if pin in component.pins]
-        results.judge(not used, f"spare outputs {level}",
-                      f"{len(used)} spare outputs connected{some(used)}")
+        # outputs left open, so spare flops stay off the chains; a spare that a metal-only change used drives
+        # a net, and its flops take a chain slot
+        unknown_used = [name for name in used_spares if name not in spares or name.endswith("_tie")]
+        results.judge(not unknown_used, f"spares used {level}",
+                      f"{len(used_spares)} named by the change, {len(unknown_used)} not spare cells of the layout"
+                      f"{some(unknown_used)}")
+        connected = [f"{name}/{pin}" for name, component in spares.items()
+                     if not name.endswith("_tie") and name not in used_spares
+                     for pin in masters[component.master].outputs if pin in component.pins]
+        open_used = [name for name in used_spares if name in spares
+                     and not any(pin in spares[name].pins for pin in masters[spares[name].master].outputs)]
+        results.judge(not connected and not open_used, f"spare outputs {level}",
+                      f"{len(connected)} outputs of free spares connected{some(connected)}, "
+                      f"{len(open_used)} used spares with open outputs{some(open_used)}")
         flops = [component for component in spares.values() if component.master.startswith("SDFH")]
-        chained = [component.name for component in flops
-                   if "QN" in component.pins or not component.pins.get("SI", "").endswith("_low")]
-        results.judge(flops and not chained, f"spare flops off the chains {level}",
-                      f"{len(flops)} spare flops, {len(chained)} with QN connected or SI off the low net"
-                      f"{some(chained)}")
+        chained = [component.name for component in flops if component.name not in used_spares
+                   and ("QN" in component.pins or not component.pins.get("SI", "").endswith("_low"))]
+        unchained = [component.name for component in flops if component.name in used_spares
+                     and ("QN" not in component.pins or component.pins.get("SI", "").endswith("_low"))]
+        results.judge(flops and not chained and not unchained, f"spare flops off the chains {level}",
+                      f"{len(flops)} spare flops, {len(chained)} free ones with QN connected or SI off the low net"
+                      f"{some(chained)}, {len(unchained)} used ones left off a chain{some(unchained)}")
 
         # the final netlist holds the same spares, with the same ties and open outputs
         cells = {instance.name: instance for instance in modules[design].instances}
@@ -281,6 +305,8 @@ def main():
         summary = (f"{len(groups)} groups, {len(spares)} cells, {100 * len(spares) / design_cells:.2f}% against the "
                    f"level's {design_cells} cells (fill, taps and spares aside), farthest register "
                    f"{farthest[0]:.1f} um of {REACH_UM:.0f} um")
+        if used_spares:
+            summary += f", {len(used_spares)} used by the metal-only change and left out of the list"
     except (OSError, LayoutError, netlist.NetlistError, KeyError, ValueError, ZeroDivisionError) as error:
         results.judge(False, f"spare check {level}", str(error))
         summary = ""
@@ -293,7 +319,8 @@ def main():
     os.makedirs(os.path.dirname(os.path.abspath(arguments.list)), exist_ok=True)
     with open(arguments.list, "w") as handle:
         handle.write(f"{'instance':<22} {'cell':<22} {'x_um':>9} {'y_um':>9} orientation group\n")
-        for name, component in sorted(spares.items(), key=lambda item: (SPARE.fullmatch(item[0]).group(1), item[0])):
+        free = {name: component for name, component in spares.items() if name not in used_spares}
+        for name, component in sorted(free.items(), key=lambda item: (SPARE.fullmatch(item[0]).group(1), item[0])):
             handle.write(f"{name:<22} {component.master:<22} {component.x / units:9.3f} {component.y / units:9.3f} "
                          f"{component.orientation:<11} g{SPARE.fullmatch(name).group(1)}\n")
     print(f"PASS spares {level}: {summary}, list in {arguments.list}")
