@@ -35,6 +35,13 @@ $(eval $(call grade_synth_rules,lamprey_reopen,lamprey,$$$$(cat $(REOPEN_RTL_DIR
 REOPEN_BUILD := $(BUILD)/$(REOPEN_TOP)
 REOPEN_CHANGE := reopen/metal_eco.txt
 
+# elsewhere the changed top's database and GDS are taken as built, so that the generic stages never lay
+# it out or stream it again
+ifneq ($(abspath $(METAL_ECO_DIR)),$(abspath $(REOPEN_BUILD)))
+$(REOPEN_BUILD)/final.odb $(REOPEN_BUILD)/final.gds:
+	@test -f $@ || { echo "$@ is missing: make reopen-layout builds it"; exit 1; }
+endif
+
 .PHONY: reopen-layout
 reopen-layout:
 	@$(MAKE) --no-print-directory spare-layout
@@ -42,3 +49,15 @@ reopen-layout:
 	  METAL_ECO_DIR=$(REOPEN_BUILD)
 	@cp $(REOPEN_BUILD)/base/reports/spares.txt $(REOPEN_BUILD)/reports/spares.txt
 	@$(MAKE) --no-print-directory $(REOPEN_BUILD)/synth/netlist.v
+
+# views of the changed top, by the spare top's settings and constraints on its own database, one session
+# a corner; the hand-off rules in the Makefile take the same environment
+reopen_env = $(call pnr_env,$(SPARE_TOP)) BUILD_DIR=$(REOPEN_BUILD)
+
+$(REOPEN_BUILD)/views/lamprey.lef $(REOPEN_BUILD)/views/lamprey_slow.lib &: $(REOPEN_BUILD)/final.odb \
+  $(call flow_scripts,$(SPARE_TOP),views) $(lamprey_spare_SDC)
+	$(call run,$(REOPEN_TOP),views_slow,VIEW_SOURCE=final CORNER=SS $(reopen_env) $(PNR) -exit flow/stages/views.tcl)
+	$(call run,$(REOPEN_TOP),views_typical,VIEW_SOURCE=final CORNER=TT $(reopen_env) $(PNR) -exit flow/stages/views.tcl)
+	$(call run,$(REOPEN_TOP),views_fast,VIEW_SOURCE=final CORNER=FF $(reopen_env) $(PNR) -exit flow/stages/views.tcl)
+
+$(REOPEN_BUILD)/views/lamprey_typical.lib $(REOPEN_BUILD)/views/lamprey_fast.lib: $(REOPEN_BUILD)/views/lamprey.lef ;
