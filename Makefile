@@ -160,7 +160,8 @@ HANDOFF_CHECKS = $(CHECKS)/handoff_sdc
 handoff_level = $(firstword $(subst /, ,$(1)))
 handoff_views = $(filter %.lib,$($(call handoff_level,$(1))_VIEWS))
 handoff_check = $(HANDOFF_CHECKS)/$(subst /,_,$(1))
-handoff_env = $(if $(filter $(ECO_NAME),$(call handoff_level,$(1))),$(eco_env),$(call pnr_env,$(call handoff_level,$(1))))
+handoff_env = $(if $(filter $(ECO_NAME),$(call handoff_level,$(1))),$(eco_env),$(if $(filter $(REOPEN_TOP),\
+  $(call handoff_level,$(1))),$(reopen_env),$(call pnr_env,$(call handoff_level,$(1)))))
 handoff_run = $(call handoff_env,$(1)) MODE=$(notdir $(1)) CHECK_ROLE=$(3) \
   HANDOFF_SDC=$(HANDOFF)/$(1).sdc.new HANDOFF_SLACK=$(call handoff_check,$(1)).slack \
   HANDOFF_REPORT=$(call handoff_check,$(1)).txt $(PNR) -exit $(2) > $(call handoff_check,$(1))_$(3).log 2>&1 \
@@ -233,13 +234,38 @@ spare_handoff_files = $(call level_handoff_files,$(SPARE_PARTITION),quadrant) $(
 
 $(HANDOFF)/%/spares.txt: $(BUILD)/%/final.odb scripts/spare_check.py
 	@mkdir -p $(dir $@)
-	python3 -B scripts/spare_check.py $(BUILD)/$* $(foreach lef,$(CELL_LEFS),--lef $(lef)) --list $@
+	python3 -B scripts/spare_check.py $(BUILD)/$* $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+	  $(if $(wildcard $(BUILD)/$*/reports/metal_eco.txt),--used $(BUILD)/$*/reports/metal_eco.txt) --list $@
 
 .PHONY: handoff-spare
 handoff-spare:
 	@$(MAKE) --no-print-directory spare-layout
 	@$(MAKE) --no-print-directory $(spare_handoff_files)
 	@echo "handoff: $(HANDOFF)/$(SPARE_PARTITION) $(HANDOFF)/$(SPARE_TOP)"
+
+# release 1.5's top as the spare top, with its mode constraints written and checked on its own database by the
+# spare top's settings, and the list of the spare cells that its change left free
+$(HANDOFF)/$(REOPEN_TOP)/%.sdc: $(REOPEN_BUILD)/final.odb $(lamprey_spare_VIEWS) constraints/$(SPARE_TOP)/%.sdc \
+  $(wildcard constraints/$(SPARE_TOP)/*.sdc) flow/lib.tcl flow/$(SPARE_TOP)/setup.tcl flow/stages/handoff_sdc.tcl \
+  scripts/check_handoff_sdc.tcl
+	@mkdir -p $(dir $@) $(HANDOFF_CHECKS)
+	@rm -f $(call handoff_check,$(REOPEN_TOP)/$*).slack $(call handoff_check,$(REOPEN_TOP)/$*).txt
+	@echo "$(REOPEN_TOP): handoff $*.sdc"
+	@$(call handoff_run,$(REOPEN_TOP)/$*,flow/stages/handoff_sdc.tcl,write)
+	@$(call handoff_run,$(REOPEN_TOP)/$*,scripts/check_handoff_sdc.tcl,own)
+	@$(call handoff_run,$(REOPEN_TOP)/$*,scripts/check_handoff_sdc.tcl,written)
+	@cat $(call handoff_check,$(REOPEN_TOP)/$*).txt
+	@mv $@.new $@
+
+$(eval $(call top_handoff_rules,$(REOPEN_TOP),lamprey))
+
+reopen_handoff_files = $(call level_handoff_files,$(REOPEN_TOP),lamprey) $(HANDOFF)/$(REOPEN_TOP)/spares.txt
+
+.PHONY: handoff-reopen
+handoff-reopen:
+	@$(MAKE) --no-print-directory reopen-layout
+	@$(MAKE) --no-print-directory $(reopen_handoff_files)
+	@echo "handoff: $(HANDOFF)/$(REOPEN_TOP)"
 
 $(ECO_HANDOFF)/%.sdc: $(ECO_BUILD)/final.odb $(call handoff_views,lamprey/func) constraints/lamprey/%.sdc \
   $(wildcard constraints/lamprey/*.sdc) flow/lib.tcl flow/lamprey/setup.tcl flow/stages/handoff_sdc.tcl \
@@ -259,7 +285,7 @@ $(ECO_HANDOFF)/%.sdc: $(ECO_BUILD)/final.odb $(call handoff_views,lamprey/func) 
 HANDOFF_CORNERS := TT FF
 CORNERS_SUMMARY = $(HANDOFF_CHECKS)/corners/summary
 handoff_corner = $(HANDOFF_CHECKS)/corners/$(1)_$(2)_$(3)
-handoff_corner_run = $(call pnr_env,$(1)) MODE=$(2) CHECK_CORNER=$(3) CHECK_ROLE=$(4) \
+handoff_corner_run = $(call handoff_env,$(1)) MODE=$(2) CHECK_CORNER=$(3) CHECK_ROLE=$(4) \
   HANDOFF_SDC=$(HANDOFF)/$(1)/$(2).sdc HANDOFF_SLACK=$(call handoff_corner,$(1),$(2),$(3)).slack \
   HANDOFF_REPORT=$(call handoff_corner,$(1),$(2),$(3)).txt $(PNR) -exit scripts/check_handoff_sdc.tcl \
   > $(call handoff_corner,$(1),$(2),$(3))_$(4).log 2>&1
@@ -296,6 +322,12 @@ handoff-corners-spare: $(spare_handoff_files)
 	@mkdir -p $(HANDOFF_CHECKS)/corners && rm -f $(CORNERS_SUMMARY)
 	$(foreach level,$(SPARE_PARTITION) $(SPARE_TOP),$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner_recipe,$(level),$(mode),$(corner)))))
 
+.PHONY: handoff-corners-reopen
+handoff-corners-reopen: CORNERS_SUMMARY = $(HANDOFF_CHECKS)/corners/summary_reopen
+handoff-corners-reopen: $(reopen_handoff_files)
+	@mkdir -p $(HANDOFF_CHECKS)/corners && rm -f $(CORNERS_SUMMARY)
+	$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner_recipe,$(REOPEN_TOP),$(mode),$(corner))))
+
 # pictures of the routed levels for the documents; the layout tool draws none, so OpenROAD does
 OPENROAD ?= openroad
 FIGURES := doc/figures
@@ -306,15 +338,24 @@ pictures:
 	@$(MAKE) --no-print-directory compact-layout
 	@$(MAKE) --no-print-directory grade-layout
 	@$(MAKE) --no-print-directory spare-layout
+	@$(MAKE) --no-print-directory reopen-layout
 	@$(MAKE) --no-print-directory $(FIGURES)/quadrant.png $(FIGURES)/lamprey.png $(FIGURES)/$(ECO_NAME).png \
 	  $(FIGURES)/$(COMPACT).png $(FIGURES)/$(GRADE_TOP).png $(FIGURES)/$(SPARE_TOP).png \
-	  $(FIGURES)/$(SPARE_PARTITION)_spares.png $(FIGURES)/$(SPARE_TOP)_spares.png
+	  $(FIGURES)/$(SPARE_PARTITION)_spares.png $(FIGURES)/$(SPARE_TOP)_spares.png \
+	  $(FIGURES)/$(REOPEN_TOP).png $(FIGURES)/$(REOPEN_TOP)_change.png
 
 # the ECO's cells over release 1.0's top: added cells red, the places of removed cells blue, from the DEFs
 $(FIGURES)/$(ECO_NAME).png: $(ECO_BUILD)/final.odb $(ECO_START)/final.odb scripts/eco_picture.py
 	@mkdir -p $(dir $@)
 	$(KLAYOUT_PYTHON) scripts/eco_picture.py --start $(ECO_START)/final.def --eco $(ECO_BUILD)/final.def \
 	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,lamprey),--lef $(lef)) --width 800 --output $@
+
+# the spares that release 1.5's change uses, in red over the cells of its top
+$(FIGURES)/$(REOPEN_TOP)_change.png: $(REOPEN_BUILD)/final.odb scripts/eco_picture.py
+	@mkdir -p $(dir $@)
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py --eco $(REOPEN_BUILD)/final.def \
+	  --mark "($$(sed -n 's/^spares used: //p' $(REOPEN_BUILD)/reports/metal_eco.txt | sed 's/, /|/g'))" \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(SPARE_TOP)),--lef $(lef)) --width 800 --output $@
 
 # the spare groups in red over the cells of a level
 $(FIGURES)/%_spares.png: $(BUILD)/%/final.odb scripts/eco_picture.py

@@ -71,6 +71,25 @@ lamprey-drop-clear,setup_slack_ns,0.065104
 lamprey-drop-clear,synth_cells,15531
 lamprey-drop-clear,timed_endpoints,43604
 lamprey-drop-clear,wire_length_um,265789
+lamprey-reopen,bench_burst_end_ns,11877
+lamprey-reopen,bench_burst_start_ns,1879
+lamprey-reopen,bench_events_per_us,1000
+lamprey-reopen,bench_shift_end_ns,5541
+lamprey-reopen,bench_shift_start_ns,79
+lamprey-reopen,cell_area_um2,3456.99
+lamprey-reopen,core_area_um2,11275.8
+lamprey-reopen,die_area_um2,59198.1
+lamprey-reopen,excepted_endpoints,7155
+lamprey-reopen,exceptions,25
+lamprey-reopen,hold_slack_ns,0.007316
+lamprey-reopen,max_delays_ns,0.909
+lamprey-reopen,multicycles,2
+lamprey-reopen,period_ns,0.909
+lamprey-reopen,power_mw,176.686
+lamprey-reopen,setup_slack_ns,0.02899
+lamprey-reopen,synth_cells,16136
+lamprey-reopen,timed_endpoints,49965
+lamprey-reopen,wire_length_um,225034
 lamprey-spare,bench_burst_end_ns,11877
 lamprey-spare,bench_burst_start_ns,1879
 lamprey-spare,bench_events_per_us,1000

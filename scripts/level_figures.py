@@ -80,7 +80,8 @@ def clocks(arguments, levels, level, corner, mode):
     return unread, spares, found, partitions
 
 
-# a level's own chains, which pass through no partition; spare flops stay off them
+# a level's own chains, which pass through no partition; spare flops stay off them unless a metal-only change
+# has wired them, which gives them a connected output
 def chains(results, design, level):
     lengths = []
     for port in design.modules[level].bits("scan_out"):
@@ -91,11 +92,13 @@ def chains(results, design, level):
             results.judge(False, f"chain {level} {port}", f"starts at {chain.start}")
         lengths.append(chain.flops)
     flops = [instance for instance in design.modules[level].instances if instance.master.startswith("SDFH")]
-    spares = sum(1 for instance in flops if instance.name.startswith("spare_"))
+    spares = sum(1 for instance in flops if instance.name.startswith("spare_") and not instance.pins.get("QN"))
+    used = sum(1 for instance in flops if instance.name.startswith("spare_") and instance.pins.get("QN"))
     scan_flops = len(flops) - spares
     longest = max(lengths)
     shortest = min(lengths)
     off = f", {spares} spare flops off them" if spares else ""
+    off += f", {used} spare flops of a metal-only change among them" if used else ""
     results.judge(len(lengths) == CHAINS[level] and sum(lengths) == scan_flops
                   and longest - shortest <= CHAIN_SPREAD * longest, f"chains {level}",
                   f"{len(lengths)} chains of {shortest} to {longest} flops, {CHAINS[level]} planned, "
