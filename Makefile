@@ -710,3 +710,27 @@ signoff: signoff-layout
 	done; \
 	echo "$$passed passed, $$failed failed" | tee $(SIGNOFF)/summary; \
 	[ $$failed -eq 0 ]
+
+# release 1.5 alone: its levels to GDS, the spare partition's whole sign-off, then the changed top's with its
+# shift power run and own checks, each at the release bars with RELEASE=1
+.PHONY: signoff-reopen
+signoff-reopen:
+	@$(MAKE) --no-print-directory reopen-layout
+	@rm -rf $(SIGNOFF) && mkdir -p $(SIGNOFF)
+	@{ $(call signoff_step,quadrant_spare,quadrant_spare,$(SIGNOFF_CORES),$(release_option)); echo $$? > $(SIGNOFF)/status.quadrant_spare; } & \
+	{ $(call signoff_step,quadrant_spare_shift,quadrant_spare,2,$(shift_options)); echo $$? > $(SIGNOFF)/status.quadrant_spare_shift; } & \
+	wait
+	@{ $(call signoff_step,lamprey_reopen,lamprey_reopen,$(SIGNOFF_CORES),$(release_option)); \
+	  echo $$? > $(SIGNOFF)/status.lamprey_reopen; } & \
+	{ $(call signoff_step,lamprey_reopen_shift,lamprey_reopen,3,$(shift_options)); \
+	  echo $$? > $(SIGNOFF)/status.lamprey_reopen_shift; } & \
+	{ $(MAKE) --no-print-directory own-checks-reopen > $(SIGNOFF)/own_checks_reopen.log 2>&1; \
+	  echo $$? > $(SIGNOFF)/status.own_checks_reopen; } & \
+	wait
+	@grep -E '^(PASS|FAIL|[0-9]+ passed)' $(SIGNOFF)/own_checks_reopen.log | sed 's/^/own checks: /'
+	@passed=0; failed=0; \
+	for status in $(SIGNOFF)/status.*; do \
+	  if [ "$$(cat $$status)" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAIL $${status##*.}"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee $(SIGNOFF)/summary; \
+	[ $$failed -eq 0 ]
