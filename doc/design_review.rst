@@ -568,3 +568,46 @@ M13, other core values that cross at a core reset
 M14, the silent pass against the event rate
     A silent pass takes the export's slots, one in eight for at most 1,024 cycles once in 16,385 epochs or more,
     far less often than the exports of running frames, so it adds no loss that exports do not.
+
+Review of the release 1.5 change
+--------------------------------
+
+The reopening handshake of release 1.5 (the specification, section Spare cells: a base for metal-only
+changes, subsections Mends and Release 1.5 change) was reviewed after its patch, its change file and its
+bench had been written and the change had been routed once. The patch, the change file, the routed change's
+report and the top's other synchronizers were read against the specification and the interface. The cases
+are settled by the runs of the run record Release 1.5: lane reopening.
+
+==== ============================================ ======== ============================================ ==========================================
+case failing case                                 severity fix                                          covered by
+==== ============================================ ======== ============================================ ==========================================
+L1   Another flag or handshake waits on a level   high     None needed. Every core value that a slower  reading of the RTL only; the locked
+     that a core reset can cut to a pulse                  clock samples was read. The drop count       bench's ``reset_core`` and
+     shorter than the slower clock's period                clear's request and the register port's done ``lamprey_defects_tb`` test
+                                                           level can be cut short, and each side then   ``read_reset`` cover the register port
+                                                           goes on whether or not it saw the pulse      at the grade's ratio
+                                                           (interface, Requests that meet). The read
+                                                           pointer jumps only while the writer is
+                                                           closed. Only the lost-core flag waited.
+L2   A spare flop on the wrong clock leaf or in   medium   Both flops take the core ready register's    sign-off ``crossings`` and ``equiv``;
+     the wrong chain slot makes an unsynchronized          own leaf and scan enable and sit just ahead  own scan shift check on the changed
+     crossing or breaks a chain, which the                 of it in its chain, never at a chain's end   chains
+     spares' nearest leaf can do among the lane
+     registers (the review of the spare base, B2)
+L3   The synchronizer has no reset, so it is      medium   The lost-core flag is cleared by the sensor  four-state reset check on release 1.5's
+     unknown at power-up                                   reset and the settle count is held by the    RTL
+                                                           core reset, which lasts longer than two
+                                                           core edges
+L4   The hop between the two spare flops has no   medium   Both flops share a leaf and lie 1.35 um      sign-off hold at FF; +21.1 ps on the
+     delay cell and could miss hold                        apart                                        hop in the change's own timing report
+L5   The and gate also changes the read side      medium   It feeds only the two settle-logic inputs    sign-off ``equiv`` against the mended
+                                                           that took the inverted live flag; the read   RTL's synthesis, and ``rtl``
+                                                           side keeps the flag
+L6   Metastability in the new synchronizer or a   low      A miss delays the handshake by one edge of   not simulated; the reasoning is in the
+     runt pulse on ``rst_core_n`` that resets one          its clock, and the writer still waits for    specification, section Lane FIFOs and
+     synchronizer and not the other                        the flag to fall. A runt pulse is outside    dispatcher, Resets
+                                                           the integration notes' reset rules
+==== ============================================ ======== ============================================ ==========================================
+
+The bench sweeps each reset's edges over one ``clk_sensor`` period and four ``clk_core`` phases, but keeps
+them at least 60 ps from a ``clk_core`` edge, and it does not simulate metastability.

@@ -519,6 +519,28 @@ level's. The hand-off lists of spare cells (instance, cell, place, orientation a
 ``make spare-check``. Both spare levels pass the coupling screen (the README, Status). What of release 1.4
 is signed off is in the README.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's top with the lane writers' reopening made a handshake, as a metal-only change
+of its routed layout (the specification, section Spare cells: a base for metal-only changes, subsection
+Release 1.5 change). The partition is release 1.4's, and the top's cells, their places, the base layers,
+ports, pins, outline and grid are unchanged, so its views replace release 1.4's top at the chip. Release 1.4
+keeps the writers closed after some core resets when ``clk_sensor`` runs slower than about five core
+periods. The figures here come from the layout of the run record Release 1.5: lane reopening.
+
+================================ ===========================================================================
+item                             differs from release 1.4
+================================ ===========================================================================
+behaviour                        after a core reset the first lane word taken is sampled 6 to 9
+                                 ``clk_sensor`` cycles after ``rst_core_n`` rises, about two cycles later
+                                 than in release 1.4, at any ratio of the clocks (interface, Requests that
+                                 meet)
+spare cells                      12 of the top's 240 are used, three from each of groups g01, g02, g06 and
+                                 g18. The hand-off list of the top names the 228 that are left
+scan                             eight spare flops join the top's chains, which hold 1,272 to 1,275 flops
+================================ ===========================================================================
+
 Known limits
 ------------
 

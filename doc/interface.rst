@@ -204,14 +204,18 @@ lane word after a core reset                 dropped and counted from the word s
                                              ``clk_sensor`` edge after ``rst_core_n`` falls until the lanes
                                              see the release, for a reset of any length. When the pin falls
                                              within the setup and hold window of a ``clk_sensor`` edge, the
-                                             word sampled at that edge may be flushed instead. The lanes see
-                                             the release at most 7 ``clk_core`` cycles and then 3 to 4
-                                             ``clk_sensor`` cycles after ``rst_core_n`` rises. The first word
-                                             taken is the one sampled at the third ``clk_sensor`` edge after
-                                             ``clk_core`` edge 7 of the release, or at the fourth when its
-                                             synchronizer misses the first edge. Later words wait in the FIFO
-                                             until the SRAM clear ends, then are dispatched, and are dropped
-                                             and counted only when the FIFO is full
+                                             word sampled at that edge may be flushed instead. The lanes
+                                             reopen by a handshake with the core. Their lost-core flag falls
+                                             at the third ``clk_sensor`` edge after ``rst_core_n`` rises, or
+                                             at the fourth after some resets shorter than a ``clk_core``
+                                             cycle. The core raises its ready flag at the sixth ``clk_core``
+                                             edge after that, and the first word taken is the one sampled at
+                                             the third ``clk_sensor`` edge after that ``clk_core`` edge, 6
+                                             to 9 ``clk_sensor`` cycles after ``rst_core_n`` rises. Each
+                                             synchronizer that misses its first edge adds one edge of its
+                                             own clock. Later words wait in the FIFO until the SRAM clear
+                                             ends, then are dispatched, and are dropped and counted only
+                                             when the FIFO is full
 register request during a core reset         acknowledged after the core's SRAM clear ends
 register request in flight when a core       done once if the port has taken the core's done level (up to
 reset begins                                 one ``clk_reg`` cycle after the access), else served again after

@@ -285,9 +285,11 @@ once it has seen the writer closed after a reset. A core reset also reaches the 
 synchronizer of their own on ``clk_sensor``, which asserts with ``rst_core_n``. The writers close at the
 first ``clk_sensor`` edge after the pin falls, and from then on every word is dropped and counted, however
 short the reset. A lost-core flag, set while that synchronizer holds the writers in reset, then keeps each
-writer closed until the synchronized ready flag has fallen, so that the writer cannot reopen on an old or
-still crossing flag before the core has flushed the FIFO. The writer opens again on the flag that the core
-raises early in the SRAM clear. The interface, section Requests that meet, gives the timing.
+writer closed until the writer has seen the core's ready flag low, so that it cannot reopen on an old or
+still crossing flag before the core has flushed the FIFO. The core holds its ready flag low while it sees
+the lost-core flag, through a two-flop synchronizer without reset, so the writer drops the flag before the
+core raises its ready flag again, whatever the ratio of the clocks. The writer opens on the flag that the
+core raises early in the SRAM clear. The interface, section Requests that meet, gives the timing.
 
 Register port
 ~~~~~~~~~~~~~
@@ -997,3 +999,37 @@ core reset          edge after ``rst_core_n`` falls and stay closed  ``lane_rese
 ``scan_en`` between changed 2.95 to 3.15 core periods after the      none; sign-off timing of the capture
 shift and capture   ``scan_clk`` edge, timed in capture (Test)       mode at both levels
 =================== ================================================ ====================================
+
+Release 1.5 mends a fifth defect, by a second patch on the spare levels' RTL copy, as a metal-only change of
+release 1.4's routed top. The partition is release 1.4's. Release 1.4 keeps the defect, which the README
+lists.
+
+=================== ================================================ ====================================
+item                rule                                             bench test
+=================== ================================================ ====================================
+lane writers'       the core holds its ready flag low while it sees  ``lane_reopen_tb`` tests ``pulse``
+reopening after a   a writer's lost-core flag, so the writer         and ``long``, core resets swept over
+core reset          reopens by handshake at any clock ratio (Lane    the phase of ``clk_sensor`` at 4 and
+                    FIFOs and dispatcher, Resets)                    6 ns
+=================== ================================================ ====================================
+
+Release 1.5 change
+~~~~~~~~~~~~~~~~~~
+
+Each lane FIFO takes three cells of the spare group nearest its core ready register. Two spare flops form the
+lost-core flag's synchronizer on that register's clock leaf and scan enable, and are stitched into its chain
+just ahead of it. The group's AND2 combines the inverted live flag with the synchronizer's inverted output,
+and takes the place of the inverted live flag at the two inputs of the settle logic. The read side keeps the
+live flag itself.
+
+====== ===== ============================== ======================================
+lane   group core ready register's leaf     chain slot, after
+====== ===== ============================== ======================================
+0      g06   ``clknet_leaf_64__06172_``     ``u_lane_fifo0.write_gray[3]``
+1      g02   ``clknet_leaf_76__06172_``     ``u_frame.u_saliency.word_data[56]``
+2      g18   ``clknet_leaf_67__06172_``     ``u_lane_fifo2.u_sync_live.stage2``
+3      g01   ``clknet_leaf_66__06172_``     ``u_lane_fifo3.settle_count[1]``
+====== ===== ============================== ======================================
+
+The change uses 12 of the top's 240 spare cells and adds eight flops to the chains, which then hold 1,272
+to 1,275 flops. No cell is added, removed, moved or resized, and only nets of the change are routed again.
