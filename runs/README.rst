@@ -27,7 +27,8 @@ release 1.3 run from a fresh clone of 18c48bb. Run 20 is the spare levels' final
 whole sign-off outside a release, which recorded their figures. Run 22 is the spare levels laid out
 again with the mends, with the flow's own slacks, and run 23 their whole sign-off, which recorded their
 figures. Run 24 is the release 1.4 run from a fresh clone of 9973cc8. Run 25 is the whole sign-off of release 1.5's top ``lamprey_reopen`` (l-reopen), the
-metal-only change of release 1.4's top, which recorded its figures. Run 4's slacks come from the flow's own report, which put the top's setup 11 ps and
+metal-only change of release 1.4's top, which recorded its figures. Run 26 is ``make signoff-reopen
+RELEASE=1`` from a fresh clone of bcc1081, release 1.5's run. Run 4's slacks come from the flow's own report, which put the top's setup 11 ps and
 its hold 2 ps below sign-off's.
 
 === ========== ======== ================ ======== ======== ====== ======== ===== ============ ======================================
@@ -92,4 +93,6 @@ run level      commit   stage reached    WNS (ps) TNS (ps) hold   overflow DRC  
 24  q-spare    9973cc8  release          \+58     0        \+12            0     2,822        Release 1.4
 24  l-spare    9973cc8  release          \+29     0        \+8.7           0     3,457        Release 1.4
 25  l-reopen   caee884  whole sign-off   \+29     0        \+7.3  0        0     3,457        Release 1.5: lane reopening
+26  q-spare    bcc1081  release          \+58     0        \+12           0     2,822        Release 1.5: lane reopening
+26  l-reopen   bcc1081  release          \+29     0        \+7.3  0        0     3,457        Release 1.5: lane reopening
 === ========== ======== ================ ======== ======== ====== ======== ===== ============ ======================================

@@ -161,6 +161,33 @@ left free. Its constraints, written at SS, read at TT and FF within 5.7 ps of ea
 optimistic side (``make handoff-corners-reopen``). The checks' reports name the spare top's settings,
 which they take.
 
+Release run
+-----------
+
+The release run is ``make signoff-reopen RELEASE=1`` from a fresh clone of bcc1081 with an empty
+``build/`` and an empty HOME, at eight threads, in 3,794 s. It rebuilt release 1.4's partition and top and
+the change: the final DEFs of both spare levels (ae20733b, 9998a408) and the changed top's final DEF
+(94a9bf45) and netlist (d0f9e0c9) equal those of the whole run above. The console output and the step
+logs are in ``runs/release_1_5/``.
+
+=========================== ========= ==========================================================
+step                        seconds   result
+=========================== ========= ==========================================================
+quadrant_spare              1,532     SIGNOFF PASS quadrant-spare: 29 passed; not applicable:
+                                      lock, frozen, antenna, rebuilt, levels
+quadrant_spare_shift        345       power and ir passed
+lamprey_reopen              1,843     SIGNOFF PASS lamprey-reopen: 31 passed, faults 6 of 6,
+                                      record 21 of 21; not applicable: lock, antenna, rebuilt
+lamprey_reopen_shift        350       power and ir passed
+own checks, release 1.5     beside    12 passed
+=========================== ========= ==========================================================
+
+The clone stood inside the project's folder and not beside the locked files, so sign-off found no lock
+there and took ``lock`` as not applicable in both whole runs. The lock check passed at bcc1081 in CI and
+in the whole run of run 25, and no locked file changed after it. The earlier releases' runs were not
+repeated. Release 1.5 changes none of their RTL, flow or constraints; it adds the reopening bench to
+release 1.4's own checks, where it fails as ``signoff/pending`` lists.
+
 What went wrong on the way
 --------------------------
 
