@@ -207,15 +207,15 @@ lane word after a core reset                 dropped and counted from the word s
                                              word sampled at that edge may be flushed instead. The lanes
                                              reopen by a handshake with the core. Their lost-core flag falls
                                              at the third ``clk_sensor`` edge after ``rst_core_n`` rises, or
-                                             at the fourth after some resets shorter than a ``clk_core``
-                                             cycle. The core raises its ready flag at the sixth ``clk_core``
-                                             edge after that, and the first word taken is the one sampled at
-                                             the third ``clk_sensor`` edge after that ``clk_core`` edge, 6
-                                             to 9 ``clk_sensor`` cycles after ``rst_core_n`` rises. Each
-                                             synchronizer that misses its first edge adds one edge of its
-                                             own clock. Later words wait in the FIFO until the SRAM clear
-                                             ends, then are dispatched, and are dropped and counted only
-                                             when the FIFO is full
+                                             at the fourth after some resets shorter than two ``clk_core``
+                                             cycles. The core raises its ready flag at the sixth
+                                             ``clk_core`` edge after that, and the first word taken is the
+                                             one sampled at the third ``clk_sensor`` edge after that
+                                             ``clk_core`` edge, 6 to 9 ``clk_sensor`` cycles after
+                                             ``rst_core_n`` rises. Each synchronizer that misses its first
+                                             edge adds one edge of its own clock. Later words wait in the
+                                             FIFO until the SRAM clear ends, then are dispatched, and are
+                                             dropped and counted only when the FIFO is full
 register request during a core reset         acknowledged after the core's SRAM clear ends
 register request in flight when a core       done once if the port has taken the core's done level (up to
 reset begins                                 one ``clk_reg`` cycle after the access), else served again after
